@@ -1,0 +1,114 @@
+Design review
+=============
+
+The implementation plan was reviewed before design work began, against the requirements alone, by working
+concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each fault that could be shown with a
+failing case is listed below with the change made to the plan and the test or run that covers it. Test names
+are the testbench runs (``+test=NAME``) of the top bench ``bevel_mc_tb`` unless another bench is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Half-line fill writes. The macros have no write mask and the two halves of a bank share their write
+       enable, so writing samples 0 to 7 of a line into A also wrote whatever stood on B's data pins, and
+       the next cycle's write of B overwrote A.
+     - high
+     - A fill writes a whole 128-bit line to A and B in one cycle, after both halves are decoded.
+     - ``misses``: every filled line is read back through predictions that touch all 16 sample positions.
+   * - 2
+     - Registered ready at the partition boundary and the top slices. The sender acts on the previous
+       cycle's ready, so a beat is lost when ready falls and repeated when it rises. A lost miss leaves its
+       block locked and deadlocks the pipe.
+     - high
+     - Every such link covers its whole ready loop with entries: an item moves on every cycle with valid
+       set, and the receiver lowers ready while fewer than four entries are free.
+     - ``backpressure``: random ``pred_ready``, an AXI model that stalls AR and R, and a scoreboard that
+       fails on a lost or repeated beat or miss. Receiver FIFOs carry overflow assertions.
+   * - 3
+     - Core reset alone in mid-traffic. Beats of bursts issued before ``rst_n`` arrived after it and were
+       routed to a new miss. At assertion, a synchronous reset left ``cmd_ready`` and ``axi_arvalid`` live
+       for two or three edges.
+     - high
+     - Handshake outputs are gated by the asynchronously asserted synchronizer output. The integration notes
+       require the fabric port to be reset with ``rst_n``, and the testbench's memory model resets with it.
+     - ``core_reset``: ``rst_n`` asserted with bursts outstanding and commands queued, assertions that no
+       port offers or accepts a transfer during reset, and a command accepted in the first cycle after reset
+       checked against the model.
+   * - 4
+     - Fabric reset, reconfiguration and DPB slot reuse. ``hresetn`` alone cleared the stream enables, a
+       re-enable took a new configuration mid-picture, and tags stayed valid across a new DPB base and a slot
+       rewritten with a new picture.
+     - high
+     - Enables and configuration live in the ``clk`` domain behind a handshake and are written only while a
+       stream is disabled and idle. Disable drains and invalidates. ``cmd_newpic`` invalidates every tag
+       once outstanding fills have landed.
+     - ``fabric_reset`` (AHB-Lite access in the first cycle after ``hresetn``), ``reconfig`` and
+       ``newpic`` (the second picture reuses a slot with new contents).
+   * - 5
+     - Cb-only chroma rows. A strip of eight Cb outputs needs 11 Cb samples, which span up to three lines of
+       an interleaved bank, and at 2 of 8 offsets a 16 x 16 command needed 71 reads for 64 bank cycles.
+     - high
+     - Chroma is filtered and sent as interleaved Cb/Cr pairs, so a strip row spans at most two lines.
+     - ``workload``: the throughput run includes every chroma offset (0 to 7 pairs within a line).
+   * - 6
+     - Sub-block order against plane order. Sub-blocks held luma and chroma together while the output is all
+       luma and then chroma, so a 64 x 64 command needed 30 Kbit of chroma storage.
+     - medium
+     - Commands are read plane by plane in sub-blocks of 16 x 16 luma or 8 x 8 pairs, at most 8 cache
+       blocks each and at most 16 of 32 locked.
+     - ``large_blocks``: 64 x 64 and 32 x 32 commands, all with misses, with the cache full of locked
+       blocks.
+   * - 7
+     - Clamped rows at picture edges. At picture row 0, window rows -3 to 4 clamp to rows 0, 0, 0, 0, 1, 2,
+       3, 4, so bank 0 took 12 reads and bank 1 four, and the first samples came at edge 25.
+     - medium
+     - Rows that clamp to the same picture row are read once and repeated from the read register.
+     - ``workload``: the latency figure's run includes windows at every picture edge and wholly outside.
+   * - 8
+     - Fixed five-beat bursts. 80 bytes per 64 samples cost more than raw data, and eight bi-predicted 4Kp60
+       streams needed about 85% of the read channel before any over-fetch.
+     - medium
+     - A length map gives each block's coded length, and a miss bursts exactly that. Credits and fill
+       buffers are sized for a 200-cycle round trip.
+     - ``misses``: ARLEN is checked against each block's coded length, and beats per block are reported.
+   * - 9
+     - Lane counts other than four. With strips of 2 x ``LANES``, 16 x 16 commands keep only 80% of the
+       lanes busy at 3 or 5 lanes.
+     - high
+     - Keep 4 if its cell count is within 15% of 26,000 a pipe; otherwise pack beats across rows and
+       strips. The three counts are recorded.
+     - First synthesis at 3, 4 and 5 lanes (run records), and the throughput figure at the chosen value.
+   * - 10
+     - Skew and insertion kept nothing for on-chip variation: 440 ps of unshared clock path with 5%
+       derates add about 44 ps to a nominal 65 ps pair, and the insertion after the late derate left 22 ps.
+     - medium
+     - Skew split 30, 20 and 20 ps, keeping 30 ps for variation. Top registers clock from the H-tree level
+       of the partition pins. Insertion budget 550 ps nominal at SS.
+     - Flat timing run across both levels reporting insertion and skew to every flop and macro clock pin at
+       every corner, with and without derates.
+   * - 11
+     - Output port budgets against insertion. Counted from an ideal edge at the clock port, the AXI outputs
+       had 434 ps for a register clocked at 485 ps or later.
+     - medium
+     - Budgets count from the mean clock arrival at the block's registers, the balanced-root assumption
+       stated in the integration notes.
+     - The sign-off ``sdc`` and ``slack`` checks on the top's port budgets in the functional mode.
+   * - 12
+     - Macro power counted twice: 3.5 mW is added to about 3.1 mW of Liberty power.
+     - medium
+     - None. The addition never counts less than the specified load; the pessimism is recorded with the IR
+       figures.
+     - IR run at both levels, with the power of each macro instance in the run record.
+
+The review also worked through the following and found that they close: the lock bound, the burst inside its
+slot, the SRAM read path (about 550 ps to spare), the die outline ratio of 2.06, and the hit latency of 21 or
+22 edges. The partition area at 53% and the routing at the west end of the spine are tight but were not shown
+to fail, and the first placement measures both.

@@ -1,0 +1,239 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``bevel_mc`` and ``mc_pipe``, fully enough to
+verify the design from it. Times are in core clock cycles unless stated.
+
+Top-level ports
+---------------
+
+The per-stream buses are packed, stream 0 in the low bits (for example ``cmd_x[9:0]`` is stream 0 and
+``cmd_x[19:10]`` stream 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.1 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - ``hclk``
+     - in
+     - 1
+     - AHB-Lite clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - AHB-Lite reset, active low
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - 8, 8
+     - command handshake of each stream
+   * - ``cmd_x``, ``cmd_y``
+     - in
+     - 10 each
+     - block position in 4-sample luma units
+   * - ``cmd_w``, ``cmd_h``
+     - in
+     - 4 each
+     - block size: 4 x (``cmd_w`` + 1) by 4 x (``cmd_h`` + 1) luma samples
+   * - ``cmd_mvx``, ``cmd_mvy``
+     - in
+     - 16 each
+     - motion vector in quarter luma samples, two's complement
+   * - ``cmd_ref``
+     - in
+     - 4
+     - DPB slot of the reference picture
+   * - ``cmd_newpic``
+     - in
+     - 1
+     - first command of a new picture
+   * - ``pred_valid``, ``pred_ready``
+     - out, in
+     - 8, 8
+     - prediction handshake of each stream
+   * - ``pred_data``
+     - out
+     - 64 each
+     - four samples, lane *i* in bits 16\ *i* + 15 to 16\ *i*, two's complement
+   * - ``pred_plane``
+     - out
+     - 1 each
+     - 0 for luma, 1 for chroma
+   * - ``pred_last``
+     - out
+     - 1 each
+     - last beat of a command
+   * - ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - AXI4 read master: ``arid`` 4, ``araddr`` 40, ``arlen`` 8, ``arsize`` 3, ``arburst`` 2,
+       ``arcache`` 4, ``arprot`` 3, ``rid`` 4, ``rdata`` 128, ``rresp`` 2, ``rlast``
+   * - ``ahb_h*``
+     - 
+     - 
+     - AHB-Lite slave: ``hsel``, ``haddr`` 12, ``htrans`` 2, ``hwrite``, ``hsize`` 3, ``hburst`` 3,
+       ``hprot`` 4, ``hwdata`` 32, ``hready``, ``hreadyout``, ``hrdata`` 32, ``hresp``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 37 each
+     - scan chains, as the integration notes list them
+
+Handshakes at the top ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command or a prediction beat is transferred on a rising edge of ``clk`` at which both valid and ready are
+1. While valid is 1 and ready is 0, the sender holds its data. ``cmd_ready`` and ``pred_valid`` are 0 while
+the core domain is in reset, from the moment ``rst_n`` asserts until the core leaves reset, and
+``cmd_ready`` is 0 while the stream is disabled.
+
+Commands
+~~~~~~~~
+
+A command predicts the block at luma position (4 x ``cmd_x``, 4 x ``cmd_y``) of size 4 x (``cmd_w`` + 1) by
+4 x (``cmd_h`` + 1) from DPB slot ``cmd_ref``, displaced by (``cmd_mvx``, ``cmd_mvy``) quarter samples for
+luma and eighth samples for chroma. The chroma block is half the luma block in each direction, at half its
+position. The integer and fractional parts of the displacement are ``mv >>> 2`` and ``mv & 3`` for luma,
+and ``mv >>> 3`` and ``mv & 7`` for chroma. Reference positions outside the picture are clamped to its edge.
+
+``cmd_newpic`` marks the first command of a new picture. The pipe waits until its outstanding fills have
+landed, then invalidates its whole cache before it looks up the command's blocks, because a DPB slot may hold
+a new picture.
+
+Prediction output order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The beats of each command follow the commands' order. Within a command:
+
+1. All luma, then all chroma.
+2. A plane is split into sub-blocks of 16 x 16 luma samples or 8 x 8 Cb/Cr pairs, in raster order within
+   the block. Sub-blocks at the right and bottom may be smaller, in multiples of 4 samples or 2 pairs.
+3. A sub-block is split into strips of 8 samples (luma) or 4 pairs (chroma), left to right. The last strip
+   can be 4 samples or 2 pairs wide.
+4. A strip is sent row by row, top to bottom, and each row as beats of 4 samples, left to right.
+
+A chroma beat holds Cb, Cr, Cb, Cr of two pairs. Every beat is full. ``pred_last`` is 1 on the last chroma
+beat of a command and 0 on every other beat. A command of *W* x *H* luma samples gives *W* x *H* / 4 luma
+beats and *W* x *H* / 8 chroma beats.
+
+Each sample is the intermediate prediction sample of ITU-T H.265, section 8.5.3.3.3, for 8-bit samples
+(``predSampleLX``), before weighted prediction.
+
+Registers
+---------
+
+The AHB-Lite port accepts 32-bit accesses (``hsize`` = 2) to word addresses. Another size, and any access
+while the core domain is in reset, completes with an ERROR response, and a write is then dropped. Every
+access to a stream register is carried into the ``clk`` domain and completes with wait states when it
+returns. The ID register needs no handshake.
+
+Stream *s* has its registers at 0x100 + 0x40 x *s*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 60
+
+   * - Offset
+     - Register
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x42430108
+   * - +0x00
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE``
+   * - +0x04
+     - ``STATUS``
+     - RO, W1C
+     - bit 0 ``IDLE``, bit 1 ``ENABLED``, bit 2 ``FILL_ERR`` (sticky, write 1 to clear), bit 3
+       ``CFG_ERR`` (sticky, write 1 to clear)
+   * - +0x08
+     - ``PIC_SIZE``
+     - RW
+     - bits 9:0 ``WIDTH_M1`` = width / 4 - 1, bits 25:16 ``HEIGHT_M1`` = height / 4 - 1
+   * - +0x0C
+     - ``DPB_BASE``
+     - RW
+     - bits 27:0, in 4 KB units
+   * - +0x10
+     - ``SLOT_STRIDE``
+     - RW
+     - bits 27:0, in 4 KB units
+   * - +0x14
+     - ``CHROMA_OFFSET``
+     - RW
+     - bits 27:0, in 4 KB units
+   * - +0x18
+     - ``LENMAP_OFFSET``
+     - RW
+     - bits 27:0, in 4 KB units
+   * - +0x1C
+     - ``ROW_PAGES``
+     - RW
+     - bits 7:0, 4 KB pages per block row of a plane
+   * - +0x20
+     - ``HIT_COUNT``
+     - RO
+     - sub-blocks served without a miss, wrapping
+   * - +0x24
+     - ``MISS_COUNT``
+     - RO
+     - cache blocks fetched, wrapping
+
+Unmapped offsets read 0, ignore writes and respond OKAY. Every register resets to 0 with ``rst_n``. The
+memory layout that these registers describe is given in the format document.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two or more pipes raise a miss in the same cycle
+     - The arbiter takes one a cycle in round-robin order, starting after the pipe it took last. Each pipe's
+       misses leave in the order the pipe raised them.
+   * - A fill write and a read of the same bank in one cycle
+     - The write is done, the read waits one cycle. Samples returned are never a mix of old and new data.
+   * - A command for a block that is being filled
+     - The command's lookup waits for the fill to land and then reads the new data.
+   * - ``cmd_newpic`` with fills outstanding
+     - The command waits until every outstanding fill of the pipe has landed, then every tag is invalidated
+       before its lookup.
+   * - A configuration write while the stream is enabled or not idle
+     - The write is dropped and ``CFG_ERR`` is set.
+   * - An AHB-Lite write to ``STATUS`` in the cycle that the core sets ``FILL_ERR``
+     - The bit stays set.
+   * - Reading ``HIT_COUNT`` or ``MISS_COUNT`` while the count changes
+     - The read returns the value of one cycle, never a mix.
+   * - A command in the first cycle after ``rst_n`` is released
+     - ``cmd_ready`` rises once the core is out of reset; a command accepted then is served normally.
+   * - An AHB-Lite access in the first cycle after ``hresetn`` is released
+     - It is served normally.
+   * - An AHB-Lite access while the core domain is in reset
+     - ERROR response, and a write is dropped.
+   * - ``rst_n`` alone
+     - Every pipe, the arbiter and the AXI4 master are reset. Accepted commands and outstanding bursts are
+       dropped, and the register values return to 0. The AHB-Lite port stays usable but answers ERROR until
+       the core is out of reset.
+   * - ``hresetn`` alone
+     - Only the AHB-Lite side is reset. The streams keep running on their configuration.

@@ -1,0 +1,28 @@
+# Bevel-MC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+# Stage inputs by content
+# A stage depends on stamps of its inputs, and a stamp is rewritten only when the
+# checksum of its file changes, so a touched but unchanged file redoes nothing.
+STAMPS := build/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+.PHONY: FORCE
+
+include $(sort $(wildcard mk/*.mk))
+include $(sort $(wildcard tools/*.mk))
+
+help:
+	@echo "make ci        checks that CI runs on every landing"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+.PHONY: help

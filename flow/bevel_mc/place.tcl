@@ -1,0 +1,64 @@
+# bevel_mc placement
+
+source [file dirname [info script]]/read.tcl
+read_db $::env(RESULTS_DIR)/scan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Route the top's signals up to M7, clocks from M4
+# M8 and M9 carry only the supply straps.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Keep to the cells the partition uses
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Place the top's own cells
+global_placement -timing_driven -density 0.6
+
+# Stitch the scan chains by location
+source [file dirname [info script]]/chains.tcl
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# Repair slew, load and setup on estimated wires
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+# Refuse untimed endpoints
+# The raw resets have no input delay on purpose, since set_max_delay bounds them, so inputs without a
+# delay are left to the sign-off check.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_report [utl::teeStringEnd]
+if {[regexp {There (?:is|are) [0-9]+} $setup_report]} {
+    error "the constraints leave parts of the top untimed"
+}
+
+# Refuse unconnected supply pins
+set block [ord::get_db_block]
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "$open_supplies supply pins are not connected"
+}
+
+# Report the placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -digits 1
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db $::env(RESULTS_DIR)/place.odb
+write_def $::env(RESULTS_DIR)/place.def

@@ -1,0 +1,72 @@
+include = "signoff/bevel_mc.limits.toml"
+design = "designs/bevel_mc.json"
+
+# Views of the hardened partition; -D pipe_views=FOLDER points at another build of them
+[vars]
+pipe_views = "build/mc_pipe/views"
+pipe_gds = "build/mc_pipe/final.gds"
+
+[files]
+synth = "build/bevel_mc/synth.v"
+def = "build/bevel_mc/final.def"
+gds = "build/bevel_mc/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "mc_pipe"
+lef = "$pipe_views/mc_pipe.lef"
+gds = "$pipe_gds"
+lib = { slow = "$pipe_views/mc_pipe_SS.lib", typical = "$pipe_views/mc_pipe_TT.lib", fast = "$pipe_views/mc_pipe_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bevel_mc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bevel_mc/shift.sdc"]
+
+# Register access handshake between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.request_toggle", "u_handshake.acknowledge_toggle", "u_handshake.core_running"]
+reason = "request and acknowledge toggles of a register access and the core's out-of-reset flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.request_q", "u_handshake.response_q", "u_handshake.response_error_q"]
+reason = "request and response words, held from their toggle until the other side has seen it through its synchronizer"
+
+# Reset synchronizers
+# The synchronized reset asserts with the raw one, because it gates the handshake outputs from the first
+# moment of reset, and releases two edges after it. Its AND with the raw reset carries the raw reset past
+# the synchronizer, which the reset scheme refuses, so the entry rests on this reason and on the
+# testbench's core and fabric reset runs, which assert that no port moves during reset.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "reset synchronizer with asynchronous assertion and release two edges later; registers take the synchronized reset as a synchronous reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the raw resets drive the registers directly in scan"
+
+# Scan chains stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by location after placement; the RTL ties the top's chains to 0"
+
+# Bump sites on M9, 40 um apart on each rail
+[power]
+mode = "func"
+# Written by flow/bevel_mc/bumps.tcl 475.2 233.01
+sources.VDD = [["M9", 13.5, 9.0], ["M9", 13.5, 13.0], ["M9", 13.5, 17.0], ["M9", 13.5, 21.0], ["M9", 21.5, 9.0], ["M9", 21.5, 13.0], ["M9", 21.5, 17.0], ["M9", 21.5, 21.0], ["M9", 13.5, 49.0], ["M9", 13.5, 53.0], ["M9", 13.5, 57.0], ["M9", 13.5, 61.0], ["M9", 21.5, 49.0], ["M9", 21.5, 53.0], ["M9", 21.5, 57.0], ["M9", 21.5, 61.0], ["M9", 13.5, 89.0], ["M9", 13.5, 93.0], ["M9", 13.5, 97.0], ["M9", 13.5, 101.0], ["M9", 21.5, 89.0], ["M9", 21.5, 93.0], ["M9", 21.5, 97.0], ["M9", 21.5, 101.0], ["M9", 13.5, 129.0], ["M9", 13.5, 133.0], ["M9", 13.5, 137.0], ["M9", 13.5, 141.0], ["M9", 21.5, 129.0], ["M9", 21.5, 133.0], ["M9", 21.5, 137.0], ["M9", 21.5, 141.0], ["M9", 13.5, 169.0], ["M9", 13.5, 173.0], ["M9", 13.5, 177.0], ["M9", 13.5, 181.0], ["M9", 21.5, 169.0], ["M9", 21.5, 173.0], ["M9", 21.5, 177.0], ["M9", 21.5, 181.0], ["M9", 13.5, 209.0], ["M9", 13.5, 213.0], ["M9", 13.5, 217.0], ["M9", 13.5, 221.0], ["M9", 21.5, 209.0], ["M9", 21.5, 213.0], ["M9", 21.5, 217.0], ["M9", 21.5, 221.0], ["M9", 53.5, 9.0], ["M9", 53.5, 13.0], ["M9", 53.5, 17.0], ["M9", 53.5, 21.0], ["M9", 61.5, 9.0], ["M9", 61.5, 13.0], ["M9", 61.5, 17.0], ["M9", 61.5, 21.0], ["M9", 53.5, 49.0], ["M9", 53.5, 53.0], ["M9", 53.5, 57.0], ["M9", 53.5, 61.0], ["M9", 61.5, 49.0], ["M9", 61.5, 53.0], ["M9", 61.5, 57.0], ["M9", 61.5, 61.0], ["M9", 53.5, 89.0], ["M9", 53.5, 93.0], ["M9", 53.5, 97.0], ["M9", 53.5, 101.0], ["M9", 61.5, 89.0], ["M9", 61.5, 93.0], ["M9", 61.5, 97.0], ["M9", 61.5, 101.0], ["M9", 53.5, 129.0], ["M9", 53.5, 133.0], ["M9", 53.5, 137.0], ["M9", 53.5, 141.0], ["M9", 61.5, 129.0], ["M9", 61.5, 133.0], ["M9", 61.5, 137.0], ["M9", 61.5, 141.0], ["M9", 53.5, 169.0], ["M9", 53.5, 173.0], ["M9", 53.5, 177.0], ["M9", 53.5, 181.0], ["M9", 61.5, 169.0], ["M9", 61.5, 173.0], ["M9", 61.5, 177.0], ["M9", 61.5, 181.0], ["M9", 53.5, 209.0], ["M9", 53.5, 213.0], ["M9", 53.5, 217.0], ["M9", 53.5, 221.0], ["M9", 61.5, 209.0], ["M9", 61.5, 213.0], ["M9", 61.5, 217.0], ["M9", 61.5, 221.0], ["M9", 93.5, 9.0], ["M9", 93.5, 13.0], ["M9", 93.5, 17.0], ["M9", 93.5, 21.0], ["M9", 101.5, 9.0], ["M9", 101.5, 13.0], ["M9", 101.5, 17.0], ["M9", 101.5, 21.0], ["M9", 93.5, 49.0], ["M9", 93.5, 53.0], ["M9", 93.5, 57.0], ["M9", 93.5, 61.0], ["M9", 101.5, 49.0], ["M9", 101.5, 53.0], ["M9", 101.5, 57.0], ["M9", 101.5, 61.0], ["M9", 93.5, 89.0], ["M9", 93.5, 93.0], ["M9", 93.5, 97.0], ["M9", 93.5, 101.0], ["M9", 101.5, 89.0], ["M9", 101.5, 93.0], ["M9", 101.5, 97.0], ["M9", 101.5, 101.0], ["M9", 93.5, 129.0], ["M9", 93.5, 133.0], ["M9", 93.5, 137.0], ["M9", 93.5, 141.0], ["M9", 101.5, 129.0], ["M9", 101.5, 133.0], ["M9", 101.5, 137.0], ["M9", 101.5, 141.0], ["M9", 93.5, 169.0], ["M9", 93.5, 173.0], ["M9", 93.5, 177.0], ["M9", 93.5, 181.0], ["M9", 101.5, 169.0], ["M9", 101.5, 173.0], ["M9", 101.5, 177.0], ["M9", 101.5, 181.0], ["M9", 93.5, 209.0], ["M9", 93.5, 213.0], ["M9", 93.5, 217.0], ["M9", 93.5, 221.0], ["M9", 101.5, 209.0], ["M9", 101.5, 213.0], ["M9", 101.5, 217.0], ["M9", 101.5, 221.0], ["M9", 133.5, 9.0], ["M9", 133.5, 13.0], ["M9", 133.5, 17.0], ["M9", 133.5, 21.0], ["M9", 141.5, 9.0], ["M9", 141.5, 13.0], ["M9", 141.5, 17.0], ["M9", 141.5, 21.0], ["M9", 133.5, 49.0], ["M9", 133.5, 53.0], ["M9", 133.5, 57.0], ["M9", 133.5, 61.0], ["M9", 141.5, 49.0], ["M9", 141.5, 53.0], ["M9", 141.5, 57.0], ["M9", 141.5, 61.0], ["M9", 133.5, 89.0], ["M9", 133.5, 93.0], ["M9", 133.5, 97.0], ["M9", 133.5, 101.0], ["M9", 141.5, 89.0], ["M9", 141.5, 93.0], ["M9", 141.5, 97.0], ["M9", 141.5, 101.0], ["M9", 133.5, 129.0], ["M9", 133.5, 133.0], ["M9", 133.5, 137.0], ["M9", 133.5, 141.0], ["M9", 141.5, 129.0], ["M9", 141.5, 133.0], ["M9", 141.5, 137.0], ["M9", 141.5, 141.0], ["M9", 133.5, 169.0], ["M9", 133.5, 173.0], ["M9", 133.5, 177.0], ["M9", 133.5, 181.0], ["M9", 141.5, 169.0], ["M9", 141.5, 173.0], ["M9", 141.5, 177.0], ["M9", 141.5, 181.0], ["M9", 133.5, 209.0], ["M9", 133.5, 213.0], ["M9", 133.5, 217.0], ["M9", 133.5, 221.0], ["M9", 141.5, 209.0], ["M9", 141.5, 213.0], ["M9", 141.5, 217.0], ["M9", 141.5, 221.0], ["M9", 173.5, 9.0], ["M9", 173.5, 13.0], ["M9", 173.5, 17.0], ["M9", 173.5, 21.0], ["M9", 181.5, 9.0], ["M9", 181.5, 13.0], ["M9", 181.5, 17.0], ["M9", 181.5, 21.0], ["M9", 173.5, 49.0], ["M9", 173.5, 53.0], ["M9", 173.5, 57.0], ["M9", 173.5, 61.0], ["M9", 181.5, 49.0], ["M9", 181.5, 53.0], ["M9", 181.5, 57.0], ["M9", 181.5, 61.0], ["M9", 173.5, 89.0], ["M9", 173.5, 93.0], ["M9", 173.5, 97.0], ["M9", 173.5, 101.0], ["M9", 181.5, 89.0], ["M9", 181.5, 93.0], ["M9", 181.5, 97.0], ["M9", 181.5, 101.0], ["M9", 173.5, 129.0], ["M9", 173.5, 133.0], ["M9", 173.5, 137.0], ["M9", 173.5, 141.0], ["M9", 181.5, 129.0], ["M9", 181.5, 133.0], ["M9", 181.5, 137.0], ["M9", 181.5, 141.0], ["M9", 173.5, 169.0], ["M9", 173.5, 173.0], ["M9", 173.5, 177.0], ["M9", 173.5, 181.0], ["M9", 181.5, 169.0], ["M9", 181.5, 173.0], ["M9", 181.5, 177.0], ["M9", 181.5, 181.0], ["M9", 173.5, 209.0], ["M9", 173.5, 213.0], ["M9", 173.5, 217.0], ["M9", 173.5, 221.0], ["M9", 181.5, 209.0], ["M9", 181.5, 213.0], ["M9", 181.5, 217.0], ["M9", 181.5, 221.0], ["M9", 213.5, 9.0], ["M9", 213.5, 13.0], ["M9", 213.5, 17.0], ["M9", 213.5, 21.0], ["M9", 221.5, 9.0], ["M9", 221.5, 13.0], ["M9", 221.5, 17.0], ["M9", 221.5, 21.0], ["M9", 213.5, 49.0], ["M9", 213.5, 53.0], ["M9", 213.5, 57.0], ["M9", 213.5, 61.0], ["M9", 221.5, 49.0], ["M9", 221.5, 53.0], ["M9", 221.5, 57.0], ["M9", 221.5, 61.0], ["M9", 213.5, 89.0], ["M9", 213.5, 93.0], ["M9", 213.5, 97.0], ["M9", 213.5, 101.0], ["M9", 221.5, 89.0], ["M9", 221.5, 93.0], ["M9", 221.5, 97.0], ["M9", 221.5, 101.0], ["M9", 213.5, 129.0], ["M9", 213.5, 133.0], ["M9", 213.5, 137.0], ["M9", 213.5, 141.0], ["M9", 221.5, 129.0], ["M9", 221.5, 133.0], ["M9", 221.5, 137.0], ["M9", 221.5, 141.0], ["M9", 213.5, 169.0], ["M9", 213.5, 173.0], ["M9", 213.5, 177.0], ["M9", 213.5, 181.0], ["M9", 221.5, 169.0], ["M9", 221.5, 173.0], ["M9", 221.5, 177.0], ["M9", 221.5, 181.0], ["M9", 213.5, 209.0], ["M9", 213.5, 213.0], ["M9", 213.5, 217.0], ["M9", 213.5, 221.0], ["M9", 221.5, 209.0], ["M9", 221.5, 213.0], ["M9", 221.5, 217.0], ["M9", 221.5, 221.0], ["M9", 253.5, 9.0], ["M9", 253.5, 13.0], ["M9", 253.5, 17.0], ["M9", 253.5, 21.0], ["M9", 261.5, 9.0], ["M9", 261.5, 13.0], ["M9", 261.5, 17.0], ["M9", 261.5, 21.0], ["M9", 253.5, 49.0], ["M9", 253.5, 53.0], ["M9", 253.5, 57.0], ["M9", 253.5, 61.0], ["M9", 261.5, 49.0], ["M9", 261.5, 53.0], ["M9", 261.5, 57.0], ["M9", 261.5, 61.0], ["M9", 253.5, 89.0], ["M9", 253.5, 93.0], ["M9", 253.5, 97.0], ["M9", 253.5, 101.0], ["M9", 261.5, 89.0], ["M9", 261.5, 93.0], ["M9", 261.5, 97.0], ["M9", 261.5, 101.0], ["M9", 253.5, 129.0], ["M9", 253.5, 133.0], ["M9", 253.5, 137.0], ["M9", 253.5, 141.0], ["M9", 261.5, 129.0], ["M9", 261.5, 133.0], ["M9", 261.5, 137.0], ["M9", 261.5, 141.0], ["M9", 253.5, 169.0], ["M9", 253.5, 173.0], ["M9", 253.5, 177.0], ["M9", 253.5, 181.0], ["M9", 261.5, 169.0], ["M9", 261.5, 173.0], ["M9", 261.5, 177.0], ["M9", 261.5, 181.0], ["M9", 253.5, 209.0], ["M9", 253.5, 213.0], ["M9", 253.5, 217.0], ["M9", 253.5, 221.0], ["M9", 261.5, 209.0], ["M9", 261.5, 213.0], ["M9", 261.5, 217.0], ["M9", 261.5, 221.0], ["M9", 293.5, 9.0], ["M9", 293.5, 13.0], ["M9", 293.5, 17.0], ["M9", 293.5, 21.0], ["M9", 301.5, 9.0], ["M9", 301.5, 13.0], ["M9", 301.5, 17.0], ["M9", 301.5, 21.0], ["M9", 293.5, 49.0], ["M9", 293.5, 53.0], ["M9", 293.5, 57.0], ["M9", 293.5, 61.0], ["M9", 301.5, 49.0], ["M9", 301.5, 53.0], ["M9", 301.5, 57.0], ["M9", 301.5, 61.0], ["M9", 293.5, 89.0], ["M9", 293.5, 93.0], ["M9", 293.5, 97.0], ["M9", 293.5, 101.0], ["M9", 301.5, 89.0], ["M9", 301.5, 93.0], ["M9", 301.5, 97.0], ["M9", 301.5, 101.0], ["M9", 293.5, 129.0], ["M9", 293.5, 133.0], ["M9", 293.5, 137.0], ["M9", 293.5, 141.0], ["M9", 301.5, 129.0], ["M9", 301.5, 133.0], ["M9", 301.5, 137.0], ["M9", 301.5, 141.0], ["M9", 293.5, 169.0], ["M9", 293.5, 173.0], ["M9", 293.5, 177.0], ["M9", 293.5, 181.0], ["M9", 301.5, 169.0], ["M9", 301.5, 173.0], ["M9", 301.5, 177.0], ["M9", 301.5, 181.0], ["M9", 293.5, 209.0], ["M9", 293.5, 213.0], ["M9", 293.5, 217.0], ["M9", 293.5, 221.0], ["M9", 301.5, 209.0], ["M9", 301.5, 213.0], ["M9", 301.5, 217.0], ["M9", 301.5, 221.0], ["M9", 333.5, 9.0], ["M9", 333.5, 13.0], ["M9", 333.5, 17.0], ["M9", 333.5, 21.0], ["M9", 341.5, 9.0], ["M9", 341.5, 13.0], ["M9", 341.5, 17.0], ["M9", 341.5, 21.0], ["M9", 333.5, 49.0], ["M9", 333.5, 53.0], ["M9", 333.5, 57.0], ["M9", 333.5, 61.0], ["M9", 341.5, 49.0], ["M9", 341.5, 53.0], ["M9", 341.5, 57.0], ["M9", 341.5, 61.0], ["M9", 333.5, 89.0], ["M9", 333.5, 93.0], ["M9", 333.5, 97.0], ["M9", 333.5, 101.0], ["M9", 341.5, 89.0], ["M9", 341.5, 93.0], ["M9", 341.5, 97.0], ["M9", 341.5, 101.0], ["M9", 333.5, 129.0], ["M9", 333.5, 133.0], ["M9", 333.5, 137.0], ["M9", 333.5, 141.0], ["M9", 341.5, 129.0], ["M9", 341.5, 133.0], ["M9", 341.5, 137.0], ["M9", 341.5, 141.0], ["M9", 333.5, 169.0], ["M9", 333.5, 173.0], ["M9", 333.5, 177.0], ["M9", 333.5, 181.0], ["M9", 341.5, 169.0], ["M9", 341.5, 173.0], ["M9", 341.5, 177.0], ["M9", 341.5, 181.0], ["M9", 333.5, 209.0], ["M9", 333.5, 213.0], ["M9", 333.5, 217.0], ["M9", 333.5, 221.0], ["M9", 341.5, 209.0], ["M9", 341.5, 213.0], ["M9", 341.5, 217.0], ["M9", 341.5, 221.0], ["M9", 373.5, 9.0], ["M9", 373.5, 13.0], ["M9", 373.5, 17.0], ["M9", 373.5, 21.0], ["M9", 381.5, 9.0], ["M9", 381.5, 13.0], ["M9", 381.5, 17.0], ["M9", 381.5, 21.0], ["M9", 373.5, 49.0], ["M9", 373.5, 53.0], ["M9", 373.5, 57.0], ["M9", 373.5, 61.0], ["M9", 381.5, 49.0], ["M9", 381.5, 53.0], ["M9", 381.5, 57.0], ["M9", 381.5, 61.0], ["M9", 373.5, 89.0], ["M9", 373.5, 93.0], ["M9", 373.5, 97.0], ["M9", 373.5, 101.0], ["M9", 381.5, 89.0], ["M9", 381.5, 93.0], ["M9", 381.5, 97.0], ["M9", 381.5, 101.0], ["M9", 373.5, 129.0], ["M9", 373.5, 133.0], ["M9", 373.5, 137.0], ["M9", 373.5, 141.0], ["M9", 381.5, 129.0], ["M9", 381.5, 133.0], ["M9", 381.5, 137.0], ["M9", 381.5, 141.0], ["M9", 373.5, 169.0], ["M9", 373.5, 173.0], ["M9", 373.5, 177.0], ["M9", 373.5, 181.0], ["M9", 381.5, 169.0], ["M9", 381.5, 173.0], ["M9", 381.5, 177.0], ["M9", 381.5, 181.0], ["M9", 373.5, 209.0], ["M9", 373.5, 213.0], ["M9", 373.5, 217.0], ["M9", 373.5, 221.0], ["M9", 381.5, 209.0], ["M9", 381.5, 213.0], ["M9", 381.5, 217.0], ["M9", 381.5, 221.0], ["M9", 413.5, 9.0], ["M9", 413.5, 13.0], ["M9", 413.5, 17.0], ["M9", 413.5, 21.0], ["M9", 421.5, 9.0], ["M9", 421.5, 13.0], ["M9", 421.5, 17.0], ["M9", 421.5, 21.0], ["M9", 413.5, 49.0], ["M9", 413.5, 53.0], ["M9", 413.5, 57.0], ["M9", 413.5, 61.0], ["M9", 421.5, 49.0], ["M9", 421.5, 53.0], ["M9", 421.5, 57.0], ["M9", 421.5, 61.0], ["M9", 413.5, 89.0], ["M9", 413.5, 93.0], ["M9", 413.5, 97.0], ["M9", 413.5, 101.0], ["M9", 421.5, 89.0], ["M9", 421.5, 93.0], ["M9", 421.5, 97.0], ["M9", 421.5, 101.0], ["M9", 413.5, 129.0], ["M9", 413.5, 133.0], ["M9", 413.5, 137.0], ["M9", 413.5, 141.0], ["M9", 421.5, 129.0], ["M9", 421.5, 133.0], ["M9", 421.5, 137.0], ["M9", 421.5, 141.0], ["M9", 413.5, 169.0], ["M9", 413.5, 173.0], ["M9", 413.5, 177.0], ["M9", 413.5, 181.0], ["M9", 421.5, 169.0], ["M9", 421.5, 173.0], ["M9", 421.5, 177.0], ["M9", 421.5, 181.0], ["M9", 413.5, 209.0], ["M9", 413.5, 213.0], ["M9", 413.5, 217.0], ["M9", 413.5, 221.0], ["M9", 421.5, 209.0], ["M9", 421.5, 213.0], ["M9", 421.5, 217.0], ["M9", 421.5, 221.0], ["M9", 453.5, 9.0], ["M9", 453.5, 13.0], ["M9", 453.5, 17.0], ["M9", 453.5, 21.0], ["M9", 461.5, 9.0], ["M9", 461.5, 13.0], ["M9", 461.5, 17.0], ["M9", 461.5, 21.0], ["M9", 453.5, 49.0], ["M9", 453.5, 53.0], ["M9", 453.5, 57.0], ["M9", 453.5, 61.0], ["M9", 461.5, 49.0], ["M9", 461.5, 53.0], ["M9", 461.5, 57.0], ["M9", 461.5, 61.0], ["M9", 453.5, 89.0], ["M9", 453.5, 93.0], ["M9", 453.5, 97.0], ["M9", 453.5, 101.0], ["M9", 461.5, 89.0], ["M9", 461.5, 93.0], ["M9", 461.5, 97.0], ["M9", 461.5, 101.0], ["M9", 453.5, 129.0], ["M9", 453.5, 133.0], ["M9", 453.5, 137.0], ["M9", 453.5, 141.0], ["M9", 461.5, 129.0], ["M9", 461.5, 133.0], ["M9", 461.5, 137.0], ["M9", 461.5, 141.0], ["M9", 453.5, 169.0], ["M9", 453.5, 173.0], ["M9", 453.5, 177.0], ["M9", 453.5, 181.0], ["M9", 461.5, 169.0], ["M9", 461.5, 173.0], ["M9", 461.5, 177.0], ["M9", 461.5, 181.0], ["M9", 453.5, 209.0], ["M9", 453.5, 213.0], ["M9", 453.5, 217.0], ["M9", 453.5, 221.0], ["M9", 461.5, 209.0], ["M9", 461.5, 213.0], ["M9", 461.5, 217.0], ["M9", 461.5, 221.0]]
+sources.VSS = [["M9", 33.5, 29.0], ["M9", 33.5, 33.0], ["M9", 33.5, 37.0], ["M9", 33.5, 41.0], ["M9", 41.5, 29.0], ["M9", 41.5, 33.0], ["M9", 41.5, 37.0], ["M9", 41.5, 41.0], ["M9", 33.5, 69.0], ["M9", 33.5, 73.0], ["M9", 33.5, 77.0], ["M9", 33.5, 81.0], ["M9", 41.5, 69.0], ["M9", 41.5, 73.0], ["M9", 41.5, 77.0], ["M9", 41.5, 81.0], ["M9", 33.5, 109.0], ["M9", 33.5, 113.0], ["M9", 33.5, 117.0], ["M9", 33.5, 121.0], ["M9", 41.5, 109.0], ["M9", 41.5, 113.0], ["M9", 41.5, 117.0], ["M9", 41.5, 121.0], ["M9", 33.5, 149.0], ["M9", 33.5, 153.0], ["M9", 33.5, 157.0], ["M9", 33.5, 161.0], ["M9", 41.5, 149.0], ["M9", 41.5, 153.0], ["M9", 41.5, 157.0], ["M9", 41.5, 161.0], ["M9", 33.5, 189.0], ["M9", 33.5, 193.0], ["M9", 33.5, 197.0], ["M9", 33.5, 201.0], ["M9", 41.5, 189.0], ["M9", 41.5, 193.0], ["M9", 41.5, 197.0], ["M9", 41.5, 201.0], ["M9", 73.5, 29.0], ["M9", 73.5, 33.0], ["M9", 73.5, 37.0], ["M9", 73.5, 41.0], ["M9", 81.5, 29.0], ["M9", 81.5, 33.0], ["M9", 81.5, 37.0], ["M9", 81.5, 41.0], ["M9", 73.5, 69.0], ["M9", 73.5, 73.0], ["M9", 73.5, 77.0], ["M9", 73.5, 81.0], ["M9", 81.5, 69.0], ["M9", 81.5, 73.0], ["M9", 81.5, 77.0], ["M9", 81.5, 81.0], ["M9", 73.5, 109.0], ["M9", 73.5, 113.0], ["M9", 73.5, 117.0], ["M9", 73.5, 121.0], ["M9", 81.5, 109.0], ["M9", 81.5, 113.0], ["M9", 81.5, 117.0], ["M9", 81.5, 121.0], ["M9", 73.5, 149.0], ["M9", 73.5, 153.0], ["M9", 73.5, 157.0], ["M9", 73.5, 161.0], ["M9", 81.5, 149.0], ["M9", 81.5, 153.0], ["M9", 81.5, 157.0], ["M9", 81.5, 161.0], ["M9", 73.5, 189.0], ["M9", 73.5, 193.0], ["M9", 73.5, 197.0], ["M9", 73.5, 201.0], ["M9", 81.5, 189.0], ["M9", 81.5, 193.0], ["M9", 81.5, 197.0], ["M9", 81.5, 201.0], ["M9", 113.5, 29.0], ["M9", 113.5, 33.0], ["M9", 113.5, 37.0], ["M9", 113.5, 41.0], ["M9", 121.5, 29.0], ["M9", 121.5, 33.0], ["M9", 121.5, 37.0], ["M9", 121.5, 41.0], ["M9", 113.5, 69.0], ["M9", 113.5, 73.0], ["M9", 113.5, 77.0], ["M9", 113.5, 81.0], ["M9", 121.5, 69.0], ["M9", 121.5, 73.0], ["M9", 121.5, 77.0], ["M9", 121.5, 81.0], ["M9", 113.5, 109.0], ["M9", 113.5, 113.0], ["M9", 113.5, 117.0], ["M9", 113.5, 121.0], ["M9", 121.5, 109.0], ["M9", 121.5, 113.0], ["M9", 121.5, 117.0], ["M9", 121.5, 121.0], ["M9", 113.5, 149.0], ["M9", 113.5, 153.0], ["M9", 113.5, 157.0], ["M9", 113.5, 161.0], ["M9", 121.5, 149.0], ["M9", 121.5, 153.0], ["M9", 121.5, 157.0], ["M9", 121.5, 161.0], ["M9", 113.5, 189.0], ["M9", 113.5, 193.0], ["M9", 113.5, 197.0], ["M9", 113.5, 201.0], ["M9", 121.5, 189.0], ["M9", 121.5, 193.0], ["M9", 121.5, 197.0], ["M9", 121.5, 201.0], ["M9", 153.5, 29.0], ["M9", 153.5, 33.0], ["M9", 153.5, 37.0], ["M9", 153.5, 41.0], ["M9", 161.5, 29.0], ["M9", 161.5, 33.0], ["M9", 161.5, 37.0], ["M9", 161.5, 41.0], ["M9", 153.5, 69.0], ["M9", 153.5, 73.0], ["M9", 153.5, 77.0], ["M9", 153.5, 81.0], ["M9", 161.5, 69.0], ["M9", 161.5, 73.0], ["M9", 161.5, 77.0], ["M9", 161.5, 81.0], ["M9", 153.5, 109.0], ["M9", 153.5, 113.0], ["M9", 153.5, 117.0], ["M9", 153.5, 121.0], ["M9", 161.5, 109.0], ["M9", 161.5, 113.0], ["M9", 161.5, 117.0], ["M9", 161.5, 121.0], ["M9", 153.5, 149.0], ["M9", 153.5, 153.0], ["M9", 153.5, 157.0], ["M9", 153.5, 161.0], ["M9", 161.5, 149.0], ["M9", 161.5, 153.0], ["M9", 161.5, 157.0], ["M9", 161.5, 161.0], ["M9", 153.5, 189.0], ["M9", 153.5, 193.0], ["M9", 153.5, 197.0], ["M9", 153.5, 201.0], ["M9", 161.5, 189.0], ["M9", 161.5, 193.0], ["M9", 161.5, 197.0], ["M9", 161.5, 201.0], ["M9", 193.5, 29.0], ["M9", 193.5, 33.0], ["M9", 193.5, 37.0], ["M9", 193.5, 41.0], ["M9", 201.5, 29.0], ["M9", 201.5, 33.0], ["M9", 201.5, 37.0], ["M9", 201.5, 41.0], ["M9", 193.5, 69.0], ["M9", 193.5, 73.0], ["M9", 193.5, 77.0], ["M9", 193.5, 81.0], ["M9", 201.5, 69.0], ["M9", 201.5, 73.0], ["M9", 201.5, 77.0], ["M9", 201.5, 81.0], ["M9", 193.5, 109.0], ["M9", 193.5, 113.0], ["M9", 193.5, 117.0], ["M9", 193.5, 121.0], ["M9", 201.5, 109.0], ["M9", 201.5, 113.0], ["M9", 201.5, 117.0], ["M9", 201.5, 121.0], ["M9", 193.5, 149.0], ["M9", 193.5, 153.0], ["M9", 193.5, 157.0], ["M9", 193.5, 161.0], ["M9", 201.5, 149.0], ["M9", 201.5, 153.0], ["M9", 201.5, 157.0], ["M9", 201.5, 161.0], ["M9", 193.5, 189.0], ["M9", 193.5, 193.0], ["M9", 193.5, 197.0], ["M9", 193.5, 201.0], ["M9", 201.5, 189.0], ["M9", 201.5, 193.0], ["M9", 201.5, 197.0], ["M9", 201.5, 201.0], ["M9", 233.5, 29.0], ["M9", 233.5, 33.0], ["M9", 233.5, 37.0], ["M9", 233.5, 41.0], ["M9", 241.5, 29.0], ["M9", 241.5, 33.0], ["M9", 241.5, 37.0], ["M9", 241.5, 41.0], ["M9", 233.5, 69.0], ["M9", 233.5, 73.0], ["M9", 233.5, 77.0], ["M9", 233.5, 81.0], ["M9", 241.5, 69.0], ["M9", 241.5, 73.0], ["M9", 241.5, 77.0], ["M9", 241.5, 81.0], ["M9", 233.5, 109.0], ["M9", 233.5, 113.0], ["M9", 233.5, 117.0], ["M9", 233.5, 121.0], ["M9", 241.5, 109.0], ["M9", 241.5, 113.0], ["M9", 241.5, 117.0], ["M9", 241.5, 121.0], ["M9", 233.5, 149.0], ["M9", 233.5, 153.0], ["M9", 233.5, 157.0], ["M9", 233.5, 161.0], ["M9", 241.5, 149.0], ["M9", 241.5, 153.0], ["M9", 241.5, 157.0], ["M9", 241.5, 161.0], ["M9", 233.5, 189.0], ["M9", 233.5, 193.0], ["M9", 233.5, 197.0], ["M9", 233.5, 201.0], ["M9", 241.5, 189.0], ["M9", 241.5, 193.0], ["M9", 241.5, 197.0], ["M9", 241.5, 201.0], ["M9", 273.5, 29.0], ["M9", 273.5, 33.0], ["M9", 273.5, 37.0], ["M9", 273.5, 41.0], ["M9", 281.5, 29.0], ["M9", 281.5, 33.0], ["M9", 281.5, 37.0], ["M9", 281.5, 41.0], ["M9", 273.5, 69.0], ["M9", 273.5, 73.0], ["M9", 273.5, 77.0], ["M9", 273.5, 81.0], ["M9", 281.5, 69.0], ["M9", 281.5, 73.0], ["M9", 281.5, 77.0], ["M9", 281.5, 81.0], ["M9", 273.5, 109.0], ["M9", 273.5, 113.0], ["M9", 273.5, 117.0], ["M9", 273.5, 121.0], ["M9", 281.5, 109.0], ["M9", 281.5, 113.0], ["M9", 281.5, 117.0], ["M9", 281.5, 121.0], ["M9", 273.5, 149.0], ["M9", 273.5, 153.0], ["M9", 273.5, 157.0], ["M9", 273.5, 161.0], ["M9", 281.5, 149.0], ["M9", 281.5, 153.0], ["M9", 281.5, 157.0], ["M9", 281.5, 161.0], ["M9", 273.5, 189.0], ["M9", 273.5, 193.0], ["M9", 273.5, 197.0], ["M9", 273.5, 201.0], ["M9", 281.5, 189.0], ["M9", 281.5, 193.0], ["M9", 281.5, 197.0], ["M9", 281.5, 201.0], ["M9", 313.5, 29.0], ["M9", 313.5, 33.0], ["M9", 313.5, 37.0], ["M9", 313.5, 41.0], ["M9", 321.5, 29.0], ["M9", 321.5, 33.0], ["M9", 321.5, 37.0], ["M9", 321.5, 41.0], ["M9", 313.5, 69.0], ["M9", 313.5, 73.0], ["M9", 313.5, 77.0], ["M9", 313.5, 81.0], ["M9", 321.5, 69.0], ["M9", 321.5, 73.0], ["M9", 321.5, 77.0], ["M9", 321.5, 81.0], ["M9", 313.5, 109.0], ["M9", 313.5, 113.0], ["M9", 313.5, 117.0], ["M9", 313.5, 121.0], ["M9", 321.5, 109.0], ["M9", 321.5, 113.0], ["M9", 321.5, 117.0], ["M9", 321.5, 121.0], ["M9", 313.5, 149.0], ["M9", 313.5, 153.0], ["M9", 313.5, 157.0], ["M9", 313.5, 161.0], ["M9", 321.5, 149.0], ["M9", 321.5, 153.0], ["M9", 321.5, 157.0], ["M9", 321.5, 161.0], ["M9", 313.5, 189.0], ["M9", 313.5, 193.0], ["M9", 313.5, 197.0], ["M9", 313.5, 201.0], ["M9", 321.5, 189.0], ["M9", 321.5, 193.0], ["M9", 321.5, 197.0], ["M9", 321.5, 201.0], ["M9", 353.5, 29.0], ["M9", 353.5, 33.0], ["M9", 353.5, 37.0], ["M9", 353.5, 41.0], ["M9", 361.5, 29.0], ["M9", 361.5, 33.0], ["M9", 361.5, 37.0], ["M9", 361.5, 41.0], ["M9", 353.5, 69.0], ["M9", 353.5, 73.0], ["M9", 353.5, 77.0], ["M9", 353.5, 81.0], ["M9", 361.5, 69.0], ["M9", 361.5, 73.0], ["M9", 361.5, 77.0], ["M9", 361.5, 81.0], ["M9", 353.5, 109.0], ["M9", 353.5, 113.0], ["M9", 353.5, 117.0], ["M9", 353.5, 121.0], ["M9", 361.5, 109.0], ["M9", 361.5, 113.0], ["M9", 361.5, 117.0], ["M9", 361.5, 121.0], ["M9", 353.5, 149.0], ["M9", 353.5, 153.0], ["M9", 353.5, 157.0], ["M9", 353.5, 161.0], ["M9", 361.5, 149.0], ["M9", 361.5, 153.0], ["M9", 361.5, 157.0], ["M9", 361.5, 161.0], ["M9", 353.5, 189.0], ["M9", 353.5, 193.0], ["M9", 353.5, 197.0], ["M9", 353.5, 201.0], ["M9", 361.5, 189.0], ["M9", 361.5, 193.0], ["M9", 361.5, 197.0], ["M9", 361.5, 201.0], ["M9", 393.5, 29.0], ["M9", 393.5, 33.0], ["M9", 393.5, 37.0], ["M9", 393.5, 41.0], ["M9", 401.5, 29.0], ["M9", 401.5, 33.0], ["M9", 401.5, 37.0], ["M9", 401.5, 41.0], ["M9", 393.5, 69.0], ["M9", 393.5, 73.0], ["M9", 393.5, 77.0], ["M9", 393.5, 81.0], ["M9", 401.5, 69.0], ["M9", 401.5, 73.0], ["M9", 401.5, 77.0], ["M9", 401.5, 81.0], ["M9", 393.5, 109.0], ["M9", 393.5, 113.0], ["M9", 393.5, 117.0], ["M9", 393.5, 121.0], ["M9", 401.5, 109.0], ["M9", 401.5, 113.0], ["M9", 401.5, 117.0], ["M9", 401.5, 121.0], ["M9", 393.5, 149.0], ["M9", 393.5, 153.0], ["M9", 393.5, 157.0], ["M9", 393.5, 161.0], ["M9", 401.5, 149.0], ["M9", 401.5, 153.0], ["M9", 401.5, 157.0], ["M9", 401.5, 161.0], ["M9", 393.5, 189.0], ["M9", 393.5, 193.0], ["M9", 393.5, 197.0], ["M9", 393.5, 201.0], ["M9", 401.5, 189.0], ["M9", 401.5, 193.0], ["M9", 401.5, 197.0], ["M9", 401.5, 201.0], ["M9", 433.5, 29.0], ["M9", 433.5, 33.0], ["M9", 433.5, 37.0], ["M9", 433.5, 41.0], ["M9", 441.5, 29.0], ["M9", 441.5, 33.0], ["M9", 441.5, 37.0], ["M9", 441.5, 41.0], ["M9", 433.5, 69.0], ["M9", 433.5, 73.0], ["M9", 433.5, 77.0], ["M9", 433.5, 81.0], ["M9", 441.5, 69.0], ["M9", 441.5, 73.0], ["M9", 441.5, 77.0], ["M9", 441.5, 81.0], ["M9", 433.5, 109.0], ["M9", 433.5, 113.0], ["M9", 433.5, 117.0], ["M9", 433.5, 121.0], ["M9", 441.5, 109.0], ["M9", 441.5, 113.0], ["M9", 441.5, 117.0], ["M9", 441.5, 121.0], ["M9", 433.5, 149.0], ["M9", 433.5, 153.0], ["M9", 433.5, 157.0], ["M9", 433.5, 161.0], ["M9", 441.5, 149.0], ["M9", 441.5, 153.0], ["M9", 441.5, 157.0], ["M9", 441.5, 161.0], ["M9", 433.5, 189.0], ["M9", 433.5, 193.0], ["M9", 433.5, 197.0], ["M9", 433.5, 201.0], ["M9", 441.5, 189.0], ["M9", 441.5, 193.0], ["M9", 441.5, 197.0], ["M9", 441.5, 201.0]]

@@ -1,0 +1,75 @@
+# mc_pipe sign-off: one prediction pipe, hardened once and placed eight times
+include = "signoff/mc_pipe.limits.toml"
+design = "designs/mc_pipe.json"
+
+# The router's databases can't be read by the open timer, so layouts pass as DEF
+[files]
+synth = "build/mc_pipe/synth.v"
+def = "build/mc_pipe/final.def"
+gds = "build/mc_pipe/final.gds"
+
+# The cache banks, with the project's own model of the macro
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mc_pipe/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mc_pipe/shift.sdc"]
+
+# The layout swaps every flop for a scan flop and stitches four chains after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL ties scan_out low"
+
+# The pipe's reset comes synchronized from the top, whose synchronizer takes test_mode; the pipe
+# keeps the port so that every partition has the same scan interface
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchronizer inside the pipe reads it"
+
+# Port budgets from the top's plan (derived in constraints/mc_pipe/func.sdc)
+# Registered ports, driven and received by top registers one partition crossing away
+[[timing.port]]
+name = ["cmd_*", "pred_*", "miss_*", "cfg_*", "sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.18]
+output_ns = [-0.05, 0.15]
+
+# Fill data, broadcast from the spine centre to pipes up to two crossings away
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [0.0, 0.27]
+
+# The top's synchronized core reset, through its distribution tree
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+# Scan chain ends, a quarter of the clock in every mode as at the top
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Functional ports while shifting
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Outside driver and load of every port, as at the top
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

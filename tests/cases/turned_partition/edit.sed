@@ -1,0 +1,1 @@
+/^    - u_pipe5 mc_pipe /s/) FS ;$/) N ;/

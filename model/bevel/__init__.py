@@ -1,0 +1,1 @@
+# Bevel-MC reference model

@@ -50,8 +50,9 @@ are the testbench runs (``+test=NAME``) of the top bench ``bevel_mc_tb`` unless 
      - Enables and configuration live in the ``clk`` domain behind a handshake and are written only while a
        stream is disabled and idle. Disable drains and invalidates. ``cmd_newpic`` invalidates every tag
        once outstanding fills have landed.
-     - ``fabric_reset`` (AHB-Lite access in the first cycle after ``hresetn``), ``reconfig`` and
-       ``newpic`` (the second picture reuses a slot with new contents).
+     - ``fabric_reset`` (AHB-Lite access in the first cycle after ``hresetn``) and ``reconfig`` (new
+       configuration, and a slot rewritten with a new picture and read with ``cmd_newpic``, also with
+       fills in flight); ``newpic`` and ``disable`` of the partition bench.
    * - 5
      - Cb-only chroma rows. A strip of eight Cb outputs needs 11 Cb samples, which span up to three lines of
        an interleaved bank, and at 2 of 8 offsets a 16 x 16 command needed 71 reads for 64 bank cycles.
@@ -64,14 +65,15 @@ are the testbench runs (``+test=NAME``) of the top bench ``bevel_mc_tb`` unless 
      - medium
      - Commands are read plane by plane in sub-blocks of 16 x 16 luma or 8 x 8 pairs, at most 8 cache
        blocks each and at most 16 of 32 locked.
-     - ``large_blocks``: 64 x 64 and 32 x 32 commands, all with misses, with the cache full of locked
-       blocks.
+     - ``large``: 64 x 64 and 32 x 32 commands with misses and an AXI latency of 120 to 200 cycles, so
+       that locked blocks fill the cache.
    * - 7
      - Clamped rows at picture edges. At picture row 0, window rows -3 to 4 clamp to rows 0, 0, 0, 0, 1, 2,
        3, 4, so bank 0 took 12 reads and bank 1 four, and the first samples came at edge 25.
      - medium
      - Rows that clamp to the same picture row are read once and repeated from the read register.
-     - ``workload``: the latency figure's run includes windows at every picture edge and wholly outside.
+     - ``workload``: the latency figure's run includes windows at every picture edge, every corner and
+       wholly outside; ``edges`` covers pictures as narrow as 16 samples and vectors at both extremes.
    * - 8
      - Fixed five-beat bursts. 80 bytes per 64 samples cost more than raw data, and eight bi-predicted 4Kp60
        streams needed about 85% of the read channel before any over-fetch.
@@ -107,6 +109,33 @@ are the testbench runs (``+test=NAME``) of the top bench ``bevel_mc_tb`` unless 
      - None. The addition never counts less than the specified load; the pessimism is recorded with the IR
        figures.
      - IR run at both levels, with the power of each macro instance in the run record.
+
+Later changes
+-------------
+
+The first synthesis changed the plan, and the change was worked through in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Cell count against the lane rule. The pipe synthesized to 53,609 cells at 4 lanes, 47,879 at 3 and
+       58,487 at 5, so no lane count lies within 15% of the 26,000-cell estimate, and the plan's fallback
+       (the count nearest the estimate, 3 lanes) would need beats packed across rows and strips while
+       still missing the estimate by 44%. The partition outline of 116 x 92 um cannot hold the cells at
+       53%.
+     - medium
+     - ``LANES`` stays at 4. Synthesis infers clock gates on register enables (about 12,000 cells
+       fewer), and the partition and die outlines are derived from the synthesized area. The locked size
+       bounds hold.
+     - First synthesis record in ``runs/``; the throughput figure of ``workload``; the partition
+       outline in the floorplan check.
 
 The review also worked through the following and found that they close: the lock bound, the burst inside its
 slot, the SRAM read path (about 550 ps to spare), the die outline ratio of 2.06, and the hit latency of 21 or

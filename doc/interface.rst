@@ -131,7 +131,102 @@ beat of a command and 0 on every other beat. A command of *W* x *H* luma samples
 beats and *W* x *H* / 8 chroma beats.
 
 Each sample is the intermediate prediction sample of ITU-T H.265, section 8.5.3.3.3, for 8-bit samples
-(``predSampleLX``), before weighted prediction.
+(``predSampleLX``), before weighted prediction. Its value lies between -16,830 and 33,150, a span of
+fewer than 65,536 values, and a lane holds it modulo 2\ :sup:`16`. Only luma at the half-sample
+position in both directions can exceed 32,767, and only on extreme content (a checkerboard of 0 and 255
+gives 33,150). A receiver that needs the exact value adds 65,536 to a lane that reads below -16,830 as
+a signed number.
+
+Partition ports
+---------------
+
+``mc_pipe`` has the stream ports of one stream (``cmd_*`` and ``pred_*``, with the widths of a single
+stream above) and the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - the top's synchronized core reset, used as a synchronous reset, and gating every handshake output
+   * - ``miss_valid``, ``miss_ready``
+     - out, in
+     - 1, 1
+     - miss handshake toward the top's arbiter
+   * - ``miss_kind``
+     - out
+     - 1
+     - 0 for a compressed block, 1 for a length-map beat
+   * - ``miss_ref``, ``miss_plane``
+     - out
+     - 4, 1
+     - DPB slot and plane
+   * - ``miss_ux``, ``miss_uy``
+     - out
+     - 8, 10
+     - block column (16-sample units) and block row (4-row units); the top ignores ``miss_ux[4:0]`` of a
+       length miss
+   * - ``miss_beats``
+     - out
+     - 3
+     - coded length in beats, 1 to 5 (1 for a length miss)
+   * - ``fill_valid``
+     - in
+     - 1
+     - a read data beat for this pipe
+   * - ``fill_data``, ``fill_last``, ``fill_err``
+     - in
+     - 128, 1, 1
+     - the beat, the last beat of its burst, and ``RRESP[1]`` of the beat
+   * - ``cfg_enable``
+     - in
+     - 1
+     - the stream's enable
+   * - ``cfg_width``, ``cfg_height``
+     - in
+     - 10, 10
+     - ``PIC_SIZE.WIDTH_M1`` and ``PIC_SIZE.HEIGHT_M1``
+   * - ``sts_idle``
+     - out
+     - 1
+     - the pipe is disabled and holds no command, miss or fill
+   * - ``sts_err``, ``sts_hit``, ``sts_miss``
+     - out
+     - 1 each
+     - one-cycle pulses: an error beat, a sub-block served without a miss, a cache block allocated
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the partition's four scan chains
+
+Links between the top and a pipe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``cmd_*``, ``pred_*`` and ``miss_*`` links between a pipe and the top have their ready registered at
+both ends. The receiver drives ready from a flop, the sender samples it into a flop and drives valid from a
+flop, and it raises valid only while its copy of ready is 1. An item moves in every cycle in which valid
+is 1, whatever ready is at that moment. A receiver therefore lowers ready while fewer free entries remain
+than can still arrive: three, counted after the cycle's push and pop. Every receiver queue asserts on
+overflow in simulation.
+
+The pipe raises a miss only when its fill buffer has room for every beat of the burst, and reserves the
+room, so ``fill_*`` has no ready. Beats of a pipe arrive in the order of its misses. A length-map beat
+goes straight into the pipe's length cache and needs no room, so a pipe can have 24 data beats and up to
+two length reads outstanding.
 
 Registers
 ---------
@@ -230,7 +325,10 @@ Where requests meet
    * - An AHB-Lite access in the first cycle after ``hresetn`` is released
      - It is served normally.
    * - An AHB-Lite access while the core domain is in reset
-     - ERROR response, and a write is dropped.
+     - ERROR response, and a write is dropped. The bus side learns of the core reset through a
+       synchronizer, so an access that starts within three ``hclk`` cycles of ``rst_n`` asserting can
+       still complete with OKAY, and one within three cycles of the core leaving reset can still get
+       ERROR.
    * - ``rst_n`` alone
      - Every pipe, the arbiter and the AXI4 master are reset. Accepted commands and outstanding bursts are
        dropped, and the register values return to 0. The AHB-Lite port stays usable but answers ERROR until

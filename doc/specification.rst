@@ -293,7 +293,8 @@ that are its supply pins. The top has M7 straps, which meet the partitions' M6 p
 The top is fed at bump sites on M9, 40 um apart on each rail.
 
 The static drop limit of 3% per rail is shared as 1.0% inside a partition and 2.0% at the top, because the
-drops of the two levels add. At the SS supply of 0.63 V this is 6.3 mV and 12.6 mV. Each macro counts
+drops of the two levels add. The analysis runs at the typical corner's supply of 0.7 V, so the shares are
+7 mV and 14 mV. Each macro counts
 3.5 mW on top of its Liberty power (about 3.1 mW at 1.1 GHz), so the analysis never counts less than the
 specified load and is pessimistic by up to the Liberty share. Figures that rest on the macro's typical-only
 Liberty are estimates.

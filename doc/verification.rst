@@ -1,0 +1,96 @@
+Verification
+============
+
+The design is verified against the specification by two self-checking testbenches, one for the top and
+one for the partition, and against a Python reference model that was written before the RTL. The
+testbenches were written from the specification and the port lists, not from the RTL.
+
+Reference model
+---------------
+
+``model/bevel`` gives the expected beats of any command, written once plainly from the equations of ITU-T
+H.265, section 8.5.3.3.3, and once in the hardware's form, and the two are compared over random commands,
+all 64 fraction pairs and every picture edge. It also holds the compressed format (encoder, decoder, coded
+length and length map), the memory image of a DPB at the register map's addresses, and the register
+behaviour. ``make model-test`` runs its tests, and ``model/gen_cases.py`` writes the vector files in
+``tests/cases`` that the top testbench's ``vectors`` run compares its own SystemVerilog reference with.
+
+Protocol models
+---------------
+
+Two Murphi models check, at the smallest size at which requests collide, the miss, length-miss and fill
+protocol between two pipes and the shared read master, and the cache's lookup pipeline with its tag, lock
+and fill-state tables. They check ownership, data, order and freedom from deadlock. ``make model`` runs
+them (about one minute each) and ``make model-counterexamples`` weakens each design choice in turn and
+requires its counterexample. They are not run in CI. Their findings are part of the specification:
+
+* the arbiter queue's ready is computed after the cycle's push and pop, and is 1 while three entries are
+  free;
+* fill-buffer space is reserved at miss issue, and a length-map beat needs none;
+* a new picture and a disable invalidate the length cache with the tags, because a DPB slot with a new
+  picture also has a new length map;
+* a miss found in the second lookup stage cancels the first stage's result, which is looked up again;
+* a victim must be unlocked and not being filled, and the cache needs at least twice the blocks of a
+  sub-block;
+* the memory fabric's port must be reset with ``rst_n``.
+
+The models are scaled down (four tags, one lookup a cycle, one pipe fully modelled and one as a traffic
+source), and leave data values and addresses to the Python model.
+
+Testbenches
+-----------
+
+Both testbenches compare every prediction beat, including ``pred_plane`` and ``pred_last``, with their
+reference, and fail on a lost, repeated or unexpected beat. The AXI4 memory model checks every read
+(its ID, size, burst type, alignment, that it reads a coded block or a map beat, that ``ARLEN`` matches
+the coded length, and that no burst crosses 4 KB), stalls the address and data channels, interleaves IDs
+and returns data up to 200 cycles late. It resets with ``rst_n``.
+
+.. list-table:: Top testbench (``bevel_mc_tb``), all eight streams
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - Latency probes on idle pipes with windows at every edge, corner and outside the picture, then 24
+       back-to-back 16 x 16 hits a stream covering chroma offsets 0 to 7. Prints ``FIGURE hit_lane_pct``
+       and ``FIGURE hit_latency_cycles``, and gives the activity for power.
+   * - ``misses``
+     - Thrashing cache, every sample of filled lines read back, ``ARLEN`` against coded lengths of 1 to 5.
+   * - ``backpressure``
+     - Random ``pred_ready``, address and data stalls, interleaved IDs.
+   * - ``core_reset``
+     - ``rst_n`` alone with bursts outstanding; no handshake moves during reset; ERROR on AHB-Lite; a
+       command in the first cycle after reset.
+   * - ``fabric_reset``
+     - ``hresetn`` alone during a wait-stated access; streams keep running; an access in the first cycle
+       after the reset.
+   * - ``reconfig``
+     - Disable with work in flight, refused configuration write, idle, new layout and pictures in the same
+       slots, ``cmd_newpic`` with fills in flight.
+   * - ``large``
+     - 64 x 64 and 32 x 32 commands with long read latency, so locked blocks fill the cache.
+   * - ``edges``
+     - Pictures from 16 samples to 4096 wide or tall, extreme vectors, windows wholly outside.
+   * - ``registers``
+     - Every register, unmapped offsets, wrong sizes, W1C bits, error beats and ``FILL_ERR``.
+   * - ``vectors``
+     - The SystemVerilog reference against the Python model's vector files, then the model's commands.
+
+The partition testbench (``mc_pipe_tb``) acts as the top. It sends commands and receives predictions and
+misses by the link rule of the interface document, and has the runs ``workload``, ``misses``,
+``backpressure``, ``reset``, ``newpic``, ``disable``, ``large``, ``edges`` and ``fill_err``.
+
+Each unit also has a testbench of its own in ``tb/unit``. Those are the RTL's own tests, and no sign-off
+figure rests on them.
+
+What is not checked
+-------------------
+
+* ``ARCACHE`` and ``ARPROT``, which have no specified value, and ``scan_out`` at the RTL level.
+* The round-robin order of the miss arbiter, which the ports do not show; the top's unit testbench checks
+  it.
+* An AHB-Lite write to ``STATUS`` in the same cycle as an error beat.
+* An access within two ``hclk`` cycles of ``rst_n`` asserting: the bus side sees the core reset only
+  through its synchronizer, so such an access can still complete with OKAY.

@@ -2,13 +2,16 @@
 
 # Synthesis
 # The partition stays a black box timed by its slow view, so this netlist holds the top's own logic only.
+# Enables of registers become clock gates, and the scan stage ties each gate's test enable to scan_en.
 
-$(TOP_SYNTH): $(TOP_RTL) constraints/bevel_mc/func.sdc $(TOP_PIPE_LIB) | $(TOP_BUILD)
+$(TOP_SYNTH): $(call content,$(TOP_RTL) $(TOP_SDC)) $(TOP_PIPE_LIB) | $(TOP_BUILD)
 	$(SYNTHESIS) --run-record $(TOP_BUILD)/synth.run.json --top bevel_mc --blackbox mc_pipe \
 	$(addprefix --lib ,$(TOP_SLOW_LIBS) $(TOP_PIPE_LIB)) --threads $(TOP_THREADS) \
-	--sdc constraints/bevel_mc/func.sdc --sdc-dir /opt/signoff --same-polarity --registers keep \
+	--sdc $(TOP_SDC) --sdc-dir /opt/signoff --same-polarity --registers keep \
+	--clock-gating --clock-gate $(TOP_CLOCK_GATE) --hints $(TOP_BUILD)/stages \
 	$(foreach pattern,$(TOP_DONT_USE),--dont-use '$(pattern)') --stat $(TOP_BUILD)/synth_cells.txt \
-	-o $@ $(TOP_RTL) 2> $(TOP_BUILD)/synth.log
+	-o $@ $(TOP_RTL) 2> $(TOP_BUILD)/synth.log || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
+	grep FLOW-040 $(TOP_BUILD)/synth.log
 
 top-synth: $(TOP_SYNTH)
 .PHONY: top-synth
@@ -18,26 +21,33 @@ top-synth: $(TOP_SYNTH)
 TOP_LAYOUT_ENV = RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
 	SC_LEF="$(TOP_CELL_LEFS)" ADDITIONAL_LEFS="$(TOP_PIPE_LEF)" \
 	LIB_FILES="$(TOP_SLOW_LIBS)" ADDITIONAL_LIBS="$(TOP_PIPE_LIB)" \
-	SYNTH_NETLIST_FILES=$(TOP_SYNTH) SDC_FILE=constraints/bevel_mc/func.sdc
+	SYNTH_NETLIST_FILES=$(TOP_SYNTH) SDC_FILE=$(TOP_SDC) BUDGET_SDC_FILE=$(TOP_BUDGET_SDC)
 top_layout = $(TOP_LAYOUT_ENV) $(LAYOUT) -exit -no_splash -threads $(TOP_THREADS) \
 	-log $(TOP_BUILD)/$(1).log flow/bevel_mc/$(1).tcl
 
-$(TOP_FLOORPLAN): flow/bevel_mc/floorplan.tcl flow/bevel_mc/read.tcl $(TOP_SYNTH) $(TOP_PIPE_LEF)
+$(TOP_FLOORPLAN): $(call content,flow/bevel_mc/floorplan.tcl flow/bevel_mc/read.tcl $(TOP_SDC)) \
+		$(TOP_SYNTH) $(TOP_PIPE_LEF) $(TOP_PIPE_LIB)
 	$(call top_layout,floorplan)
 
-$(TOP_PINS): flow/bevel_mc/pins.tcl $(TOP_FLOORPLAN)
+$(TOP_PINS): $(call content,flow/bevel_mc/pins.tcl) $(TOP_FLOORPLAN)
 	$(call top_layout,pins)
 
-$(TOP_PDN): flow/bevel_mc/pdn.tcl flow/bevel_mc/bumps.tcl $(TOP_PINS)
+$(TOP_PDN): $(call content,flow/bevel_mc/pdn.tcl flow/bevel_mc/bumps.tcl) $(TOP_PINS)
 	$(call top_layout,pdn)
 
-$(TOP_SCAN): flow/bevel_mc/scan.tcl $(TOP_PDN)
+$(TOP_SCAN): $(call content,flow/bevel_mc/scan.tcl) $(TOP_PDN)
 	$(call top_layout,scan)
 
-$(TOP_PLACED): flow/bevel_mc/place.tcl flow/bevel_mc/chains.tcl $(TOP_SCAN)
+$(TOP_PLACED) $(TOP_PLACED_DEF) &: $(call content,flow/bevel_mc/place.tcl flow/bevel_mc/regions.tcl \
+		flow/bevel_mc/chains.tcl flow/bevel_mc/budget_table.tcl $(TOP_SDC) $(TOP_BUDGET_SDC)) $(TOP_SCAN)
 	$(call top_layout,place)
-
-$(TOP_PLACED_DEF): $(TOP_PLACED)
 
 top-place: $(TOP_PLACED_DEF)
 .PHONY: top-place
+
+$(TOP_CTS): $(call content,flow/bevel_mc/cts.tcl flow/bevel_mc/budget_table.tcl $(TOP_SDC) $(TOP_BUDGET_SDC)) \
+		$(TOP_PLACED)
+	$(call top_layout,cts)
+
+top-cts: $(TOP_CTS)
+.PHONY: top-cts

@@ -1,53 +1,75 @@
 # bevel_mc top settings
 
-TOP_BUILD := build/bevel_mc
-TOP_THREADS := 4
-TOP_RTL := $(wildcard rtl/*.sv)
+# Variables here are recursive, because this file is read before the partition's settings.
+TOP_BUILD = build/bevel_mc
+TOP_THREADS = 4
+
+# Top sources: every RTL file but the partition's inner units, whose ports the top never sees
+TOP_RTL = $(filter-out $(filter-out rtl/mc_pipe.sv,$(PIPE_RTL)),$(wildcard rtl/*.sv))
+TOP_SDC = constraints/bevel_mc/func.sdc
+TOP_SHIFT_SDC = constraints/bevel_mc/shift.sdc
+TOP_BUDGET_SDC = constraints/bevel_mc/budgets.sdc
 
 # Cells: the partition's flavours and bars, except that the reset synchronizers need DFFASRHQN
-TOP_CELL_LEFS := $(PIPE_CELL_LEFS)
-TOP_SLOW_LIBS := $(PIPE_SLOW_LIBS)
-TOP_DONT_USE := $(filter-out DFFASRHQN*,$(PIPE_DONT_USE))
+TOP_CELL_LEFS = $(PIPE_CELL_LEFS)
+TOP_SLOW_LIBS = $(PIPE_SLOW_LIBS)
+TOP_CLOCK_GATE = ICGx1_ASAP7_75t_L
+TOP_DONT_USE = $(filter-out DFFASRHQN* ICG%,$(PIPE_DONT_USE)) \
+	ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 # Partition views
-TOP_PIPE_LEF := $(PIPE_BUILD)/views/mc_pipe.lef
-TOP_PIPE_LIB := $(PIPE_BUILD)/views/mc_pipe_SS.lib
+TOP_PIPE_VIEWS = $(PIPE_BUILD)/views
+TOP_PIPE_LEF = $(TOP_PIPE_VIEWS)/mc_pipe.lef
+TOP_PIPE_LIB = $(TOP_PIPE_VIEWS)/mc_pipe_SS.lib
 
 # Stage databases
-TOP_SYNTH := $(TOP_BUILD)/synth.v
-TOP_FLOORPLAN := $(TOP_BUILD)/floorplan.odb
-TOP_PINS := $(TOP_BUILD)/pins.odb
-TOP_PDN := $(TOP_BUILD)/pdn.odb
-TOP_SCAN := $(TOP_BUILD)/scan.odb
-TOP_PLACED := $(TOP_BUILD)/place.odb
-TOP_PLACED_DEF := $(TOP_BUILD)/place.def
+TOP_SYNTH = $(TOP_BUILD)/synth.v
+TOP_FLOORPLAN = $(TOP_BUILD)/floorplan.odb
+TOP_PINS = $(TOP_BUILD)/pins.odb
+TOP_PDN = $(TOP_BUILD)/pdn.odb
+TOP_SCAN = $(TOP_BUILD)/scan.odb
+TOP_PLACED = $(TOP_BUILD)/place.odb
+TOP_PLACED_DEF = $(TOP_BUILD)/place.def
+TOP_CTS = $(TOP_BUILD)/cts.odb
 
 $(TOP_BUILD):
 	mkdir -p $@
 
 # Early sign-off of the top: constraints on the synthesized netlist, then on the placed DEF
 top-early-synth: $(TOP_SYNTH)
-	signoff run signoff/bevel_mc.toml --early $(TOP_SYNTH)
+	signoff run signoff/bevel_mc.toml -j $(TOP_THREADS) --early $(TOP_SYNTH) --out $(TOP_BUILD)/so_early_synth
 
 top-early-place: $(TOP_PLACED_DEF)
-	signoff run signoff/bevel_mc.toml --early $(TOP_PLACED_DEF)
+	signoff run signoff/bevel_mc.toml -j $(TOP_THREADS) --early $(TOP_PLACED_DEF) --out $(TOP_BUILD)/so_early
 .PHONY: top-early-synth top-early-place
 
-# Floorplan and scan targets on both levels, and the check's own bad inputs
-FLOORPLAN_CHECK_TOP = --lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	--lef $(TOP_PIPE_LEF) --floorplan-settings flow/bevel_mc/floorplan.tcl --place-settings flow/bevel_mc/place.tcl \
-	--limits signoff/bevel_mc.limits.toml
-FLOORPLAN_CHECK_PIPE = --lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	--lef $(ASAP7)/lef/fakeram_256x64.lef --floorplan-settings flow/mc_pipe/floorplan.tcl \
-	--place-settings flow/mc_pipe/global_place.tcl --limits signoff/mc_pipe.limits.toml
+# Bump sites for the sign-off power sources, from the placed die
+top-bumps: $(TOP_PLACED_DEF)
+	tclsh flow/bevel_mc/bumps.tcl $$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $(TOP_PLACED_DEF)) \
+	    > $(TOP_BUILD)/bumps.toml
+	@echo "bumps: $(TOP_BUILD)/bumps.toml holds the sources for [power] in signoff/bevel_mc.toml"
+.PHONY: top-bumps
 
-check-floorplan: $(TOP_PLACED_DEF) $(PIPE_PLACED_DEF)
+# Floorplan and scan targets on both levels, and the check's own bad inputs
+# The partition's DEF comes through its phony target, whose name does not depend on the order of the includes.
+FLOORPLAN_CHECK_CELLS = --lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+FLOORPLAN_CHECK_TOP = $(FLOORPLAN_CHECK_CELLS) --lef $(TOP_PIPE_LEF) \
+	--floorplan-settings flow/bevel_mc/floorplan.tcl --place-settings flow/bevel_mc/place.tcl \
+	--limits signoff/bevel_mc.limits.toml
+FLOORPLAN_CHECK_PIPE = $(FLOORPLAN_CHECK_CELLS) --lef $(ASAP7)/lef/fakeram_256x64.lef \
+	--floorplan-settings flow/mc_pipe/floorplan.tcl --place-settings flow/mc_pipe/global_place.tcl \
+	--limits signoff/mc_pipe.limits.toml
+
+check-floorplan: $(TOP_PLACED_DEF) pipe-place
 	python3 tests/check_floorplan.py pipe $(PIPE_PLACED_DEF) $(FLOORPLAN_CHECK_PIPE)
 	python3 tests/check_floorplan.py top $(TOP_PLACED_DEF) $(FLOORPLAN_CHECK_TOP)
 	tests/check_floorplan_cases.sh $(TOP_PLACED_DEF) $(FLOORPLAN_CHECK_TOP)
 .PHONY: check-floorplan
 
-# Picture of the placed top
-$(TOP_BUILD)/place.png: $(TOP_PLACED_DEF) flow/bevel_mc/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ TECH_LEF=$(ASAP7_TECH_LEF) SC_LEF="$(TOP_CELL_LEFS)" \
-	ADDITIONAL_LEFS="$(TOP_PIPE_LEF)" openroad -no_splash -exit flow/bevel_mc/image.tcl
+# Picture of the placed top, with the supply grid hidden
+$(TOP_BUILD)/place.png: $(TOP_PLACED_DEF) $(call content,flow/bevel_mc/image.py)
+	$(PYTHON_EXE) flow/bevel_mc/image.py --def $(TOP_PLACED_DEF) --out $@ \
+	    --lef $(ASAP7_TECH_LEF) $(addprefix --lef ,$(TOP_CELL_LEFS) $(TOP_PIPE_LEF))
+
+top-image: $(TOP_BUILD)/place.png
+.PHONY: top-image

@@ -268,8 +268,8 @@ def check_top(check, design, macros, args):
         check.expect(component["status"] in ("FIXED", "FIRM", "COVER"), f"{name} is fixed")
     north = sorted((boxes[f"u_pipe{i}"] for i in range(4)), key=lambda box: box[0])
     south = sorted((boxes[f"u_pipe{i}"] for i in range(4, 8)), key=lambda box: box[0])
-    check.expect([boxes[f"u_pipe{i}"] for i in range(4)] == north and [boxes[f"u_pipe{i}"] for i in range(4, 8)] == south,
-                 "streams run west to east in each row")
+    check.expect([boxes[f"u_pipe{i}"] for i in range(4)] == north and [boxes[f"u_pipe{i}"] for i in range(7, 3, -1)] == south,
+                 "pipes 0 to 3 run west to east in the north row, pipes 4 to 7 east to west in the south row")
     check.expect(min(box[1] for box in north) > max(box[3] for box in south), "pipes 0 to 3 form the north row")
 
     check.step("channels, spine and west band")

@@ -73,9 +73,11 @@ set_input_delay {*}$fabric -max 625 -add_delay $scan_controls
 set_input_delay {*}$fabric -min 0 -add_delay $scan_controls
 
 # Resets
-# Bound the raw resets to one core period and drop their hold and removal checks, because both are asynchronous
-# inputs: assertion reaches the handshake gates at once and release passes a two-stage reset synchronizer.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# Bound each raw reset to one period of its own clock and drop their hold and removal checks, because both are
+# asynchronous inputs. Assertion reaches the handshake gates at once (for hresetn also the AHB-Lite response,
+# whose 1250 ps output budget counts inside the bound), and release passes a two-stage reset synchronizer.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Crossings between clk and hclk

@@ -18,9 +18,12 @@ proc clock_port {inst} {
             }
         }
         if {$driver eq ""} break
-        set input [lindex [lmap iterm [$driver getITerms] {
-            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
-        }] 0]
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [lindex [lmap iterm [$driver getITerms] {
+                expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+            }] 0]
+        }
         set net [$input getNet]
     }
     error "[$inst getName] has a clock from no port"
@@ -51,7 +54,7 @@ foreach inst [$block getInsts] {
 }
 
 # Split the clk flops into four chains by column and keep the hclk flops in one
-# Chains 32 to 35 take vertical slices of the die west to east, so each is short; chain 36 holds the
+# Chains 32 to 35 take vertical slices of the die west to east, so each is short. Chain 36 holds the
 # register port's hclk flops, which all sit in the spine.
 set chains {}
 set flops [lsort -integer -index 1 [dict get $domains clk]]

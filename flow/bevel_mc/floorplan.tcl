@@ -37,10 +37,9 @@ puts "floorplan: partition $pipe_width x $pipe_height um"
 
 # Derive the die from the partitions
 # Column origins step by 0.432 um, which keeps the partitions' M3 and M5 pins on the top's tracks and their
-# edges on whole sites; rounding the step down keeps every channel at or below 10 um.
+# edges on whole sites. Rounding the step down keeps every channel at or below 10 um.
 set band 15.0
 set channel 10.0
-set spine 50.0
 set east_margin 5.0
 set edge_margin 6.0
 set column_grid 0.432
@@ -48,10 +47,20 @@ set row_grid 2.16
 set column_step [expr {floor(($pipe_width + $channel) / $column_grid) * $column_grid}]
 set west_column [expr {ceil($band / $column_grid) * $column_grid}]
 set die_width [expr {ceil(($west_column + 3 * $column_step + $pipe_width + $east_margin) / $column_grid) * $column_grid}]
+
+# Size the spine so that the die comes out about twice as wide as tall
+# The spine takes the height that brings the outline to 2:1, held between 50 and 58 um. Beyond those bounds the
+# partition outline sets the ratio.
 set bottom_row [expr {ceil($edge_margin / $row_grid) * $row_grid}]
-set top_row [expr {ceil(($bottom_row + $pipe_height + $spine) / $row_grid) * $row_grid}]
+set spine [expr {$die_width / 2.0 - 2 * $pipe_height - $bottom_row - $edge_margin}]
+set spine [expr {min(max($spine, 50.0), 58.0)}]
+set top_row [expr {floor(($bottom_row + $pipe_height + $spine) / $row_grid) * $row_grid}]
+if {$top_row - $bottom_row - $pipe_height < 50.0} {
+    set top_row [expr {$top_row + $row_grid}]
+}
 set die_height [expr {ceil(($top_row + $pipe_height + $edge_margin) / 0.27) * 0.27}]
-puts "floorplan: die $die_width x $die_height um, channels [format %.3f [expr {$column_step - $pipe_width}]] um, spine [format %.3f [expr {$top_row - $bottom_row - $pipe_height}]] um"
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um (ratio [format %.2f [expr {$die_width / $die_height}]]),\
+ channels [format %.3f [expr {$column_step - $pipe_width}]] um, spine [format %.3f [expr {$top_row - $bottom_row - $pipe_height}]] um"
 
 # Make the die and the rows
 # The core keeps one row and a few sites from the die edge, so that edge pins have room to escape.
@@ -61,15 +70,17 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Place the partitions, pin edges toward the spine
-# Pipes 0 to 3 form the north row (R0, pins on their south edge) and pipes 4 to 7 the south row (MX, pins on
-# their north edge), west to east, so stream s sits in column s mod 4.
+# Pipes 0 to 3 form the north row (R0, pins on their south edge) west to east, and pipes 4 to 7 the south row
+# (MX, pins on their north edge) east to west. The stream pins run down the west edge in stream order, so
+# the streams whose pins lie nearest the spine (3 and 4) take the far column and those at the die corners
+# (0 and 7) the near one, which keeps every stream's path from its pins to its partition under 600 um.
 foreach name $pipes {
     set index [string range $name [string length "u_pipe"] end]
-    set column [expr {$index % 4}]
-    set x [expr {$west_column + $column * $column_step}]
     if {$index < 4} {
+        set x [expr {$west_column + $index * $column_step}]
         place_macro -macro_name $name -location [list $x $top_row] -orientation R0 -exact
     } else {
+        set x [expr {$west_column + (7 - $index) * $column_step}]
         place_macro -macro_name $name -location [list $x $bottom_row] -orientation MX -exact
     }
     [$block findInst $name] setPlacementStatus FIRM

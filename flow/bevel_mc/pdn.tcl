@@ -24,7 +24,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
 # Add M7 straps over the whole die
-# They cross the partitions' M6 supply pins; at a 10.8 um pitch a partition takes about 22 vias a pin.
+# They cross the partitions' M6 supply pins, about 22 vias a pin at a 10.8 um pitch.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # Add M8 straps between M7 and the bump straps
@@ -57,7 +57,7 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # Give M8 and M9 a resistance for the grid analysis
-# The platform leaves both at zero, which stops the drop analysis; the values are those of the extraction rules.
+# The platform leaves both at zero, which stops the drop analysis. The values are those of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
 

@@ -76,7 +76,7 @@ set_io_pin_constraint -pin_names $ahb -region [format "bottom:%.3f-%.3f" [expr {
 
 # Place the scan ports on the south edge west of the clocks
 # Each pipe chain runs straight between its ports and the pipe, so they sit under the columns of pipes, on the
-# edge that faces no bus; the shift clock is slow and the func budget of 227 ps leaves room for the wire.
+# edge that faces no bus.
 set scan [concat [port_names $bits scan_*] [port_names $bits test_mode]]
 set_io_pin_constraint -pin_names $scan -region [format "bottom:%.3f-%.3f" 20.0 [expr {$centre - 12}]]
 

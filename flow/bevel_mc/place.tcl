@@ -3,6 +3,15 @@
 source [file dirname [info script]]/read.tcl
 read_db $::env(RESULTS_DIR)/scan.odb
 read_sdc $::env(SDC_FILE)
+
+# Read the partition budgets and stop on a name that matches nothing
+utl::teeStringBegin
+read_sdc $::env(BUDGET_SDC_FILE)
+set messages [utl::teeStringEnd]
+set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing).*$} $messages]
+if {[llength $unmatched]} {
+    error "the partition budgets name pins that do not exist:\n[join $unmatched \n]"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Route the top's signals up to M7, clocks from M4
@@ -12,7 +21,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Keep to the cells the partition uses
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# Place the top's own cells
+# Place the top's own cells, with the registers at the partition ports in their regions
+source [file dirname [info script]]/regions.tcl
 global_placement -timing_driven -density 0.6
 
 # Stitch the scan chains by location
@@ -22,7 +32,9 @@ source [file dirname [info script]]/chains.tcl
 buffer_ports -inputs -outputs
 
 # Repair slew, load and setup on estimated wires
+# The top's cells fill about a seventh of its rows, so repair may spend area freely for period.
 estimate_parasitics -placement
+set_opt_config -area_per_period 20 -effort high
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
@@ -59,6 +71,10 @@ report_checks -path_delay max -digits 1
 report_worst_slack -max
 report_tns
 report_design_area
+
+# Report the worst slack at each partition's ports against its budgets
+source [file dirname [info script]]/budget_table.tcl
+budget_table $::env(RESULTS_DIR)/budgets.txt
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def

@@ -12,7 +12,7 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Swap each flop for its scan twin
-# SDFH keeps the D, CLK and QN pins of DFFHQN and adds SE and SI; odb swaps only masters with equal pins,
+# SDFH keeps the D, CLK and QN pins of DFFHQN and adds SE and SI. odb swaps only masters with equal pins,
 # so each flop is rebuilt under its own name. The reset synchronizers' flops have an asynchronous reset,
 # which no scan flop has, so they stay out of the chains.
 set swapped 0
@@ -45,6 +45,18 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan: swapped $swapped flops, $kept flops with an asynchronous reset stay out of the chains"
+
+# Give every clock gate scan_en as its test enable
+# Synthesis ties SE low, but in shift the gates must pass the clock, or the chains behind them stop.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+}
+puts "scan: $gates clock gates take scan_en as test enable"
 
 # Connect the supplies of the new flops
 global_connect

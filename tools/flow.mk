@@ -9,9 +9,9 @@ EQUIVALENCE := eqcheck
 
 PIPE_EFFORT ?= medium
 
-$(PIPE_SYNTH): tools/synth.tcl $(PIPE_RTL) constraints/mc_pipe/func.sdc constraints/mc_pipe/ports.sdc | $(PIPE_BUILD)
+$(PIPE_SYNTH): $(call content,tools/synth.tcl $(PIPE_RTL) $(PIPE_CONSTRAINTS)) | $(PIPE_BUILD)
 	TOP=$(PIPE_TOP) OUT_DIR=$(PIPE_BUILD) THREADS=$(PIPE_THREADS) EFFORT=$(PIPE_EFFORT) \
-	SLOW_LIBS="$(PIPE_SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	SLOW_LIBS="$(PIPE_SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" CLOCK_GATE=$(PIPE_CLOCK_GATE) \
 	TECH_LEF=$(ASAP7_TECH_LEF) CELL_LEFS="$(PIPE_CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	DONT_USE="$(PIPE_DONT_USE)" RTL_FILES="$(PIPE_RTL)" SDC=constraints/mc_pipe/func.sdc \
 	$(SYNTHESIS) --run-record $(PIPE_BUILD)/synth.run.json tools/synth.tcl 2> $(PIPE_BUILD)/synth.log \
@@ -25,50 +25,61 @@ pipe-synth: $(PIPE_SYNTH)
 
 PIPE_LAYOUT_ENV = BUILD_DIR=$(PIPE_BUILD) PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
 	CELL_LEFS="$(PIPE_CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
-	CELL_LIBS="$(PIPE_SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SDC_FILE=constraints/mc_pipe/func.sdc \
+	CELL_LIBS="$(PIPE_SLOW_LIBS)" FAST_CELL_LIBS="$(PIPE_FAST_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	SDC_FILE=constraints/mc_pipe/func.sdc SHIFT_SDC_FILE=constraints/mc_pipe/shift.sdc \
 	DONT_USE="$(PIPE_LAYOUT_DONT_USE)"
 pipe_layout = $(PIPE_LAYOUT_ENV) $(LAYOUT) -exit -no_splash -threads $(PIPE_THREADS) \
 	-log $(PIPE_BUILD)/$(1).log flow/mc_pipe/$(1).tcl
 
-$(PIPE_FLOORPLAN): flow/mc_pipe/floorplan.tcl flow/mc_pipe/libraries.tcl $(PIPE_SYNTH)
+$(PIPE_FLOORPLAN): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/floorplan.tcl) $(PIPE_SYNTH)
 	$(call pipe_layout,floorplan)
 
-$(PIPE_PINS): flow/mc_pipe/pins.tcl $(PIPE_FLOORPLAN)
+$(PIPE_PINS): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/pins.tcl) $(PIPE_FLOORPLAN)
 	$(call pipe_layout,pins)
 
-$(PIPE_TAPS): flow/mc_pipe/taps.tcl $(PIPE_PINS)
+$(PIPE_TAPS): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/taps.tcl) $(PIPE_PINS)
 	$(call pipe_layout,taps)
 
-$(PIPE_PDN): flow/mc_pipe/pdn.tcl $(PIPE_TAPS)
+$(PIPE_PDN): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/pdn.tcl) $(PIPE_TAPS)
 	$(call pipe_layout,pdn)
 
-$(PIPE_SCAN): flow/mc_pipe/scan.tcl $(PIPE_PDN)
+$(PIPE_SCAN): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scan.tcl) $(PIPE_PDN)
 	$(call pipe_layout,scan)
 
-$(PIPE_GLOBAL): flow/mc_pipe/global_place.tcl flow/mc_pipe/chains.tcl flow/mc_pipe/constraints.tcl $(PIPE_SCAN)
+$(PIPE_GLOBAL): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/global_place.tcl flow/mc_pipe/chains.tcl) $(PIPE_SCAN)
 	$(call pipe_layout,global_place)
 
-$(PIPE_PLACED): flow/mc_pipe/place.tcl $(PIPE_GLOBAL)
+$(PIPE_PLACED): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/place.tcl) $(PIPE_GLOBAL)
 	$(call pipe_layout,place)
 
-$(PIPE_BUILD)/6_global.v: $(PIPE_GLOBAL)
-$(PIPE_BUILD)/7_place.v: $(PIPE_PLACED)
+$(PIPE_CTS): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/cts.tcl) $(PIPE_PLACED)
+	$(call pipe_layout,cts)
 
-pipe-place: $(PIPE_PLACED)
+$(PIPE_GRT): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/grt.tcl) $(PIPE_CTS)
+	$(call pipe_layout,grt)
+
+$(PIPE_ROUTED): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/route.tcl) $(PIPE_GRT)
+	$(call pipe_layout,route)
+
+$(PIPE_BUILD)/6_global.v $(PIPE_BUILD)/6_global.def: $(PIPE_GLOBAL)
+$(PIPE_BUILD)/7_place.v $(PIPE_PLACED_DEF): $(PIPE_PLACED)
+$(PIPE_BUILD)/8_cts.def: $(PIPE_CTS)
+$(PIPE_BUILD)/10_route.v $(PIPE_ROUTED_DEF): $(PIPE_ROUTED)
+
 pipe-global: $(PIPE_GLOBAL)
-.PHONY: pipe-place pipe-global
+pipe-place: $(PIPE_PLACED)
+pipe-cts: $(PIPE_CTS)
+pipe-grt: $(PIPE_GRT)
+pipe-route: $(PIPE_ROUTED)
+.PHONY: pipe-global pipe-place pipe-cts pipe-grt pipe-route
 
 # Views for the top, one session a corner
-# Until the routed stage lands they are written from the placed database.
+# mk/mc_pipe.mk picks the database and its wires.
 
-PIPE_VIEW_DB ?= $(PIPE_PLACED)
-PIPE_VIEW_CLOCK_TREE ?= 0
-PIPE_VIEWS := $(foreach corner,SS TT FF,$(PIPE_BUILD)/views/mc_pipe_$(corner).lib)
-
-$(PIPE_BUILD)/views/mc_pipe_%.lib: flow/mc_pipe/abstract.tcl $(PIPE_VIEW_DB)
+$(PIPE_BUILD)/views/mc_pipe_%.lib: $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/abstract.tcl) $(PIPE_VIEW_DB)
 	$(PIPE_LAYOUT_ENV) CELL_LIBS="$(call pipe_libs,$*)" CORNER=$* VIEW_DB=$(PIPE_VIEW_DB) \
-	CLOCK_TREE_BUILT=$(PIPE_VIEW_CLOCK_TREE) $(LAYOUT) -exit -no_splash -threads $(PIPE_THREADS) \
-	-log $(PIPE_BUILD)/abstract_$*.log flow/mc_pipe/abstract.tcl
+	CLOCK_TREE_BUILT=$(PIPE_VIEW_CLOCK_TREE) PARASITICS=$(PIPE_VIEW_PARASITICS) \
+	$(LAYOUT) -exit -no_splash -threads $(PIPE_THREADS) -log $(PIPE_BUILD)/abstract_$*.log flow/mc_pipe/abstract.tcl
 
 $(PIPE_BUILD)/views/mc_pipe.lef: $(PIPE_BUILD)/views/mc_pipe_SS.lib
 
@@ -93,12 +104,13 @@ endef
 
 pipe-flow-faults: $(PIPE_SCAN)
 	@rm -rf $(PIPE_FAULTS)
-	@for name in withdrawn_synthesis withdrawn_layout unmatched untimed overlap_macro open_supply; do \
+	@for name in withdrawn_synthesis withdrawn_layout unmatched untimed overlap_macro open_supply abstract_macro; do \
 	    mkdir -p $(PIPE_FAULTS)/$$name; done
 	$(call pipe_expect_failure,withdrawn_synthesis,\
 	    TOP=mc_pipe OUT_DIR=$(PIPE_FAULTS)/withdrawn_synthesis THREADS=$(PIPE_THREADS) EFFORT=low \
 	    SLOW_LIBS="$(PIPE_SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(ASAP7_TECH_LEF) \
 	    CELL_LEFS="$(PIPE_CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" DONT_USE="$(PIPE_DONT_USE)" \
+	    CLOCK_GATE=$(PIPE_CLOCK_GATE) \
 	    RTL_FILES=$(PIPE_CASES)/withdrawn_macro.sv SDC=constraints/mc_pipe/func.sdc \
 	    $(SYNTHESIS) tools/synth.tcl,fakeram_256x128)
 	@cp $(PIPE_CASES)/withdrawn_macro.v $(PIPE_FAULTS)/withdrawn_layout/synth.v
@@ -125,14 +137,19 @@ pipe-flow-faults: $(PIPE_SCAN)
 	$(call pipe_expect_failure,open_supply,\
 	    $(PIPE_LAYOUT_ENV) BUILD_DIR=$(PIPE_FAULTS)/open_supply \
 	    $(LAYOUT) -exit -no_splash -threads $(PIPE_THREADS) flow/mc_pipe/global_place.tcl,is not connected)
+	$(call pipe_expect_failure,abstract_macro,\
+	    $(PIPE_KLAYOUT_ENV) CELL_GDS="$(foreach vt,$(PIPE_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    $(PYTHON_EXE) flow/mc_pipe/merge_gds.py $(PIPE_CASES)/abstract_macro.def \
+	    $(PIPE_FAULTS)/abstract_macro/abstract_macro.gds,cells without a layout)
 	@echo "All flow checks stopped their stage on the bad inputs"
 .PHONY: pipe-flow-faults
 
 # Equivalence of the pipe's netlists with the RTL
 # The checker refuses inputs behind a symbolic link or in its own folder, so it runs in the real
 # build folder with its inputs one folder below. The scan outputs leave both sides, and scan_en is
-# held at 0. The RTL leaves values open (a read past the end of a five-entry FIFO), so x in the
-# reference may take any value.
+# held at 0, which also keeps every clock gate on its functional enable. Case statements of the RTL
+# leave some arms open (x in the reference), so such an x may take any value. The hints of
+# synthesis carry its clock gates, which the job takes as enables.
 
 PIPE_EQUIVALENCE = $(realpath $(PIPE_BUILD))/equivalence
 comma := ,
@@ -153,7 +170,8 @@ pipe_equivalence_job = \
 	  "coarse_cells: true" \
 	  "clock: ['clk']" \
 	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
+	  "clock_gates: as_enables" \
+	  "hints: ['in/hints']" \
 	  "budget_wall_s: 1800" \
 	  "threads: $(PIPE_THREADS)" \
 	  "report_json: $(1).json" \
@@ -161,12 +179,13 @@ pipe_equivalence_job = \
 
 $(PIPE_EQUIVALENCE)/in/reference.v: $(PIPE_SYNTH)
 	mkdir -p $(PIPE_EQUIVALENCE)/in
-	rm -rf $(PIPE_EQUIVALENCE)/in/stages && cp -r $(PIPE_BUILD)/stages $(PIPE_EQUIVALENCE)/in/stages
+	rm -rf $(PIPE_EQUIVALENCE)/in/stages $(PIPE_EQUIVALENCE)/in/hints
+	cp -r $(PIPE_BUILD)/hints $(PIPE_EQUIVALENCE)/in/hints
 	$(SYNTHESIS) ref --top $(PIPE_TOP) $(foreach lib,$(PIPE_SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --findings $(PIPE_EQUIVALENCE)/in/reference.findings \
 	    -o $@ $(PIPE_RTL)
 
-# Prove a netlist: synth (synthesis) or 6_global (scan stitched, placed)
+# Prove a netlist: synth (synthesis), 6_global (scan stitched, placed) or 10_route (routed)
 pipe-equivalence-%: $(PIPE_EQUIVALENCE)/in/reference.v $(PIPE_BUILD)/%.v
 	perl -0777 -pe 's/^(module\s+\S+\s*\([^;]*?)(?:\s*\bscan_out\b\s*,|,\s*\bscan_out\b(?=\s*\)))/$$1/ms; \
 	    s/^(\s*)output(\s+\[3:0\]\s+scan_out\s*;)/$$1wire$$2/m' $(PIPE_BUILD)/$*.v > $(PIPE_EQUIVALENCE)/in/$*.v
@@ -176,5 +195,3 @@ pipe-equivalence-%: $(PIPE_EQUIVALENCE)/in/reference.v $(PIPE_BUILD)/%.v
 # Simulation
 # sim_run: file list, top module, seed, log
 sim_run = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
-$(PIPE_PLACED_DEF): $(PIPE_PLACED)
-$(PIPE_BUILD)/6_global.def: $(PIPE_GLOBAL)

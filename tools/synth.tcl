@@ -22,6 +22,10 @@ set_design_rules -same_polarity
 set_reset_inputs rst_n
 set_reset_gates -where_needed
 
+# Clock gates in place of hold multiplexers
+# The gates come with SE tied low; the scan stage ties SE to scan_en.
+set_clock_gating -cells $::env(CLOCK_GATE)
+
 # Sources
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
@@ -30,7 +34,10 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 synthesize -effort $::env(EFFORT) -stages $out/stages
 
 # Results
+# The hints carry the stages and the gated registers, which the equivalence checker needs.
 write_netlist $out/synth.v
+file delete -force $out/hints
+write_hints $out/hints
 write_register_record $out/synth_registers.tsv
 report_results > $out/synth_results.txt
 report_estimate -path_count 4 > $out/synth_estimate.txt

@@ -7,6 +7,8 @@ PIPE_RTL ?= $(addprefix rtl/,$(addsuffix .sv,mc_pipe mc_window mc_cache mc_tags 
 	mc_sram mc_align mc_fill mc_fill_buffer mc_length_cache mc_decomp mc_cmd_fifo mc_interp \
 	mc_interp_queue mc_interp_filter mc_interp_csa))
 
+PIPE_CONSTRAINTS := $(addprefix constraints/mc_pipe/,func.sdc shift.sdc ports.sdc)
+
 # Kit
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(ASAP7)/lib/NLDM
@@ -35,10 +37,14 @@ MACROS := $(filter-out $(WITHDRAWN_MACROS),$(KIT_MACROS))
 MACRO_LEFS := $(foreach macro,$(MACROS),$(ASAP7)/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
 
+# Clock gate for enabled registers
+PIPE_CLOCK_GATE := ICGx1_ASAP7_75t_L
+
 # Cells the pipe must not use
-# The platform's own bars (narrow cells, scan flops and clock gates until they are wanted), the
+# The platform's own bars (narrow cells, scan flops, and every clock gate but the one chosen), the
 # flop without a scan twin, latches, low-active and asynchronous flops.
-PIPE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+PIPE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+	DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # The layout may size the scan flops that it puts in
 PIPE_LAYOUT_DONT_USE := $(filter-out SDF*,$(PIPE_DONT_USE))
@@ -53,6 +59,21 @@ PIPE_SCAN := $(PIPE_BUILD)/5_scan.odb
 PIPE_GLOBAL := $(PIPE_BUILD)/6_global.odb
 PIPE_PLACED := $(PIPE_BUILD)/7_place.odb
 PIPE_PLACED_DEF := $(PIPE_BUILD)/7_place.def
+PIPE_CTS := $(PIPE_BUILD)/8_cts.odb
+PIPE_GRT := $(PIPE_BUILD)/9_grt.odb
+PIPE_ROUTED := $(PIPE_BUILD)/10_route.odb
+PIPE_ROUTED_DEF := $(PIPE_BUILD)/final.def
+
+# Files that every layout stage reads
+PIPE_STAGE_INPUTS := flow/mc_pipe/libraries.tcl flow/mc_pipe/constraints.tcl $(PIPE_CONSTRAINTS)
+
+# Views for the top, from the routed database with extracted wires
+# PIPE_VIEW_DB=build/mc_pipe/7_place.odb PIPE_VIEW_CLOCK_TREE=0 PIPE_VIEW_PARASITICS=placement gives
+# early views from the placement, with ideal clocks.
+PIPE_VIEW_DB ?= $(PIPE_ROUTED)
+PIPE_VIEW_CLOCK_TREE ?= 1
+PIPE_VIEW_PARASITICS ?= extracted
+PIPE_VIEWS := $(foreach corner,SS TT FF,$(PIPE_BUILD)/views/mc_pipe_$(corner).lib)
 
 $(PIPE_BUILD):
 	mkdir -p $@
@@ -63,3 +84,22 @@ PIPE_EARLY_DEF ?= $(PIPE_PLACED_DEF)
 pipe-early: $(PIPE_EARLY_DEF)
 	signoff run signoff/mc_pipe.toml -j $(PIPE_THREADS) --early $(PIPE_EARLY_DEF) --out $(PIPE_BUILD)/so_early
 .PHONY: pipe-early
+
+# Layout picture and GDS, drawn by KLayout from the DEF
+PIPE_IMAGE_DEF ?= $(PIPE_ROUTED_DEF)
+PIPE_KLAYOUT_ENV = LAYOUT_TECH=$(ASAP7)/KLayout/asap7.lyt LAYOUT_PROPERTIES=$(ASAP7)/KLayout/asap7.lyp \
+	LEF_FILES="$(ASAP7_TECH_LEF) $(PIPE_CELL_LEFS) $(ASAP7)/lef/fakeram_256x64.lef"
+
+$(PIPE_BUILD)/mc_pipe.png: $(call content,flow/mc_pipe/image.py) $(PIPE_IMAGE_DEF)
+	$(PIPE_KLAYOUT_ENV) $(PYTHON_EXE) flow/mc_pipe/image.py $(PIPE_IMAGE_DEF) $@
+
+pipe-image: $(PIPE_BUILD)/mc_pipe.png
+.PHONY: pipe-image
+
+# The macro has a LEF but no GDS in the kit, so its abstract stands in the stream.
+$(PIPE_BUILD)/final.gds: $(call content,flow/mc_pipe/merge_gds.py) $(PIPE_ROUTED_DEF)
+	$(PIPE_KLAYOUT_ENV) CELL_GDS="$(foreach vt,$(PIPE_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	ABSTRACT_ONLY=fakeram_ $(PYTHON_EXE) flow/mc_pipe/merge_gds.py $(PIPE_ROUTED_DEF) $@
+
+pipe-gds: $(PIPE_BUILD)/final.gds
+.PHONY: pipe-gds

@@ -41,37 +41,47 @@ foreach inst [$block getInsts] {
 }
 
 # Size the outline
-# Standard cells take 53% of the core less the macros and their halos. The height is a multiple
-# of 2.16 um, so that rows (0.27 um) and the macros' M4 pin tracks (0.048 um) both fit it exactly,
-# the outline keeps about the plan's aspect of 116 x 92 um, and the width then trims the area.
+# Standard cells take 53% of the core less the macros and their halos. The top sets two rows of
+# four partitions beside a 15 um west band, with three 10 um channels and a 50 um spine, so a
+# partition 13.75 um wider than tall makes the top die twice as wide as tall. The height is a
+# multiple of 2.16 um, so that rows (0.27 um) and the macros' M4 pin tracks (0.048 um) both fit it.
 set utilization 0.53
 set halo 2.16
 set macro_width [expr {double([[$macro(bank0_a) getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[$macro(bank0_a) getMaster] getHeight]) / $dbu}]
-set aspect [expr {92.0 / 116.0}]
+set bank_gap 2.16
+set blocked [expr {2 * ($macro_width + $halo) * (2 * $macro_height + $bank_gap + $halo)}]
+set needed [expr {$cell_area / $utilization + $blocked}]
+
+# Keep a band free of rows and straps along the pin edge
+# With rows and M5 straps down to the die edge, the first detailed route left 41 faults at the pins:
+# M5 pins hemmed in by the straps, and more nets than tracks where pins and cells met.
+set pin_band 2.16
+set extra_width [expr {13.75 + $pin_band}]
 set height_step 2.16
 set width_step 0.432
-set height [expr {ceil(2 * $macro_height / $height_step) * $height_step}]
-set blocked [expr {2 * ($macro_width + $halo) * (2 * $macro_height + $halo)}]
-set needed [expr {$cell_area / $utilization + $blocked}]
-while {$height * ceil($height / $aspect / $width_step) * $width_step < $needed} {
-    set height [expr {$height + $height_step}]
-}
-set width [expr {ceil($needed / $height / $width_step) * $width_step}]
-set free [expr {$width * $height - $blocked}]
+set core_height [expr {(sqrt($extra_width * $extra_width + 4 * $needed) - $extra_width) / 2}]
+set core_height [expr {max(round($core_height / $height_step), ceil((2 * $macro_height + $bank_gap) / $height_step) + 1) * $height_step}]
+set height [expr {$core_height + $pin_band}]
+set width [expr {ceil($needed / $core_height / $width_step) * $width_step}]
+set free [expr {$width * $core_height - $blocked}]
+set top_width [expr {15 + 4 * $width + 3 * 10}]
+set top_height [expr {2 * $height + 50}]
 puts [format "Outline %.3f x %.3f um, cell area %.1f um2, utilization %.1f%% of %.1f um2" \
     $width $height $cell_area [expr {100 * $cell_area / $free}] $free]
+puts [format "Top die about %.1f x %.1f um, ratio %.2f" $top_width $top_height [expr {$top_width / $top_height}]]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $pin_band $width $height] \
     -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Place the banks against the far edge
 # Bank 0 stands at the west edge, mirrored so that its pins face east; bank 1 at the east edge faces
-# west. A sits above B in both banks.
+# west. A sits above B in both banks, 2.16 um apart: abutted, the top pin of B was hemmed in by the
+# obstruction of A, which left an M4 spacing fault at each bank after detailed routing.
 set east [expr {$width - $macro_width}]
 set upper [expr {$height - $macro_height}]
-set lower [expr {$height - 2 * $macro_height}]
+set lower [expr {$height - 2 * $macro_height - $bank_gap}]
 place_macro -macro_name [$macro(bank0_a) getName] -location [list 0 $upper] -orientation MY -exact
 place_macro -macro_name [$macro(bank0_b) getName] -location [list 0 $lower] -orientation MY -exact
 place_macro -macro_name [$macro(bank1_a) getName] -location [list $east $upper] -orientation R0 -exact

@@ -40,6 +40,33 @@ foreach inst [$block getInsts] {
 }
 puts "Swapped $swapped flops for scan flops"
 
+# Give every clock gate scan_en as its test enable
+# Synthesis ties SE low; shifting must open every gate, or the flops behind it miss the shift clock.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    $enable disconnect
+    $enable connect $scan_enable
+    incr gates
+}
+puts "Tied $gates clock gate test enables to scan_en"
+
+# Remove tie cells that drive nothing now
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $inst
+    }
+}
+
 # Refuse flops that have no scan twin
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]

@@ -38,10 +38,11 @@ The pipe is a chain of six units.
      - Filters each window row horizontally, queues the results and filters them vertically in ``LANES``
        lanes, then sends the predicted samples.
    * - ``mc_fill``
-     - Looks up the coded length of each compressed block in a small length cache, issues length and data
-       misses, holds the returning beats in a 24-beat fill buffer and writes decompressed lines.
+     - Looks up the coded length of each compressed block in a 4-entry length cache, issues length and
+       data misses, holds the returning beats in a 24-beat fill buffer and writes decompressed lines.
    * - ``mc_decomp``
-     - Expands one compressed 16 x 4 block at 8 samples a cycle.
+     - Expands one compressed 16 x 4 block at 8 samples a cycle in six pipeline stages, once all of the
+       block's beats are in the buffer.
 
 ``LANES`` is 4. It is the only value in the allowed range of 3 to 5 at which every output beat of a
 power-of-two block is full. The cell counts at 3, 4 and 5 lanes are recorded in the run records.
@@ -114,23 +115,39 @@ room. So the shared read channel never waits for a pipe. The buffer holds 24 bea
 of the 200-cycle round trip stated in the integration notes on one shared read channel (200 / 8 = 25 beats,
 rounded down to a multiple of 8).
 
-The decompressor takes the bursts in arrival order and writes four lines per compressed block.
+The decompressor takes the bursts in arrival order and writes four lines per compressed block. A
+length-map beat goes straight into the length cache and needs no buffer room. A data miss waits while a
+length read is outstanding, so a length beat always returns after every data burst issued before it. At
+most 16 data bursts and two length reads are outstanding in a pipe.
 
 Top level
 ---------
 
 The top contains:
 
-* in the west band, a command slice and a result slice for each stream (one register stage each, with a
-  queue that covers the ready loop);
+* in the west band, a command slice (2 entries) and a result slice (6 entries) for each stream, one
+  register stage each;
 * in the spine, the miss arbiter (round robin over pipes with a pending miss), the address unit, the AXI4
   read master, the read data register and the fill distribution;
 * the AHB-Lite register port on ``hclk`` with its request and acknowledge handshakes into the ``clk``
   domain;
 * one reset synchronizer for each clock domain.
 
-The read data is registered once at the centre of the spine and broadcast to all pipes, each with its own
-``fill_valid`` from the read ID. ``RREADY`` is high whenever the core is out of reset.
+Each pipe's misses enter a 4-entry queue. The arbiter grants one miss a cycle, round robin from the pipe
+after the last one granted, while the 6-entry AR queue has a free entry. The address is formed in three
+register stages, so a grant reaches ``ARVALID`` five cycles later. The read data is registered once at the
+centre of the spine and broadcast to all pipes, each with its own ``fill_valid`` from the read ID.
+``RREADY`` is high whenever the core is out of reset.
+
+Budgets between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices in the west band and the read data register at the centre of the spine are up to about 550 um
+of wire away from the farthest partition pin. Those wires lie in register-to-register paths of the top, so
+the partition's constraints leave the top most of the cycle: the partition's inputs (``cmd_*``, ``cfg_*``,
+``fill_*``) arrive 550 ps after the clock and its outputs (``pred_*``, ``miss_*``, ``sts_*``) are required
+550 ps before the next one. Each of these pins is registered beside the pin inside the partition, so the
+partition needs only the wire from the pin to that register.
 
 Clocks and resets
 -----------------
@@ -308,6 +325,10 @@ Setup uncertainty is 25 ps and hold uncertainty 8 ps. Port budgets count from th
 the block's registers, because the parser, the reconstruction and the memory fabric are balanced to the same
 clock root. Every partition port except clock, reset and scan is registered inside the partition, and every
 top port is registered in the west band or beside its pins.
+
+Synthesis turns the enables of register groups into clock gates (``ICGx1_ASAP7_75t_L``), which removes
+the hold multiplexer of each stored bit. The scan stage connects the test enable of every gate to
+``scan_en``, so every register shifts in scan mode.
 
 LVT is the main threshold flavour. SLVT is used only where a path needs it, on at most 35% of the cells.
 

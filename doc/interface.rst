@@ -126,7 +126,8 @@ The beats of each command follow the commands' order. Within a command:
    can be 4 samples or 2 pairs wide.
 4. A strip is sent row by row, top to bottom, and each row as beats of 4 samples, left to right.
 
-A chroma beat holds Cb, Cr, Cb, Cr of two pairs. Every beat is full. ``pred_last`` is 1 on the last chroma
+A chroma beat holds Cb, Cr, Cb, Cr of two pairs. Every beat is full. ``pred_plane`` and ``pred_last``
+are 0 in every cycle in which ``pred_valid`` is 0. ``pred_last`` is 1 on the last chroma
 beat of a command and 0 on every other beat. A command of *W* x *H* luma samples gives *W* x *H* / 4 luma
 beats and *W* x *H* / 8 chroma beats.
 

@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run of a level at 909 ps. Slack is at SS for setup and at FF for hold, with 5% OCV, 10%
+on the macros and the locked uncertainty. Figures on paths through the macros rest on their typical-only
+timing model and are estimates. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - P1
+     - ``mc_pipe``
+     - detailed placement, ideal clocks
+     - +49.3
+     - 0
+     - -
+     - -
+     - -
+     - 57,945
+     - 11,777
+     - pipe first placement
+   * - P2
+     - ``mc_pipe``
+     - detailed route, clock gates inferred
+     - +28.3
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 47,192
+     - 11,330
+     - partition routed
+   * - T1
+     - ``bevel_mc``
+     - detailed placement on placed partition views, ideal clocks
+     - -12.3
+     - -70
+     - -
+     - -
+     - -
+     - 26,436 synthesized
+     - -
+     - top placement

@@ -2,13 +2,16 @@
 
 # Synthesis
 # The partition stays a black box timed by its slow view, so this netlist holds the top's own logic only.
-# Enables of registers become clock gates, and the scan stage ties each gate's test enable to scan_en.
+# Enables of registers become clock gates, and the scan stage ties each gate's test enable to scan_en. A gate
+# takes 4 to 8 registers, which the clock tree stage drives from the gate without a tree, and the estimate is
+# told so. Effort 3 meets the estimate of the raw resets' paths to the AXI outputs, which effort 2 missed by
+# 10 ps and which made synthesis drop gates behind late enables.
 
 $(TOP_SYNTH): $(call content,$(TOP_RTL) $(TOP_SDC)) $(TOP_PIPE_LIB) | $(TOP_BUILD)
 	$(SYNTHESIS) --run-record $(TOP_BUILD)/synth.run.json --top bevel_mc --blackbox mc_pipe \
 	$(addprefix --lib ,$(TOP_SLOW_LIBS) $(TOP_PIPE_LIB)) --threads $(TOP_THREADS) \
 	--sdc $(TOP_SDC) --sdc-dir /opt/signoff --same-polarity --registers keep \
-	--clock-gating --clock-gate $(TOP_CLOCK_GATE) --hints $(TOP_BUILD)/stages \
+	--clock-gating --clock-gate $(TOP_CLOCK_GATE) --clock-gate-bits 4:8 --effort 3 --hints $(TOP_BUILD)/stages \
 	$(foreach pattern,$(TOP_DONT_USE),--dont-use '$(pattern)') --stat $(TOP_BUILD)/synth_cells.txt \
 	-o $@ $(TOP_RTL) 2> $(TOP_BUILD)/synth.log || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
 	grep FLOW-040 $(TOP_BUILD)/synth.log
@@ -21,7 +24,9 @@ top-synth: $(TOP_SYNTH)
 TOP_LAYOUT_ENV = RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
 	SC_LEF="$(TOP_CELL_LEFS)" ADDITIONAL_LEFS="$(TOP_PIPE_LEF)" \
 	LIB_FILES="$(TOP_SLOW_LIBS)" ADDITIONAL_LIBS="$(TOP_PIPE_LIB)" \
-	SYNTH_NETLIST_FILES=$(TOP_SYNTH) SDC_FILE=$(TOP_SDC) BUDGET_SDC_FILE=$(TOP_BUDGET_SDC)
+	FAST_LIB_FILES="$(TOP_FAST_LIBS)" FAST_PIPE_LIB="$(TOP_PIPE_FAST_LIB)" \
+	SYNTH_NETLIST_FILES=$(TOP_SYNTH) SDC_FILE=$(TOP_SDC) BUDGET_SDC_FILE=$(TOP_BUDGET_SDC) \
+	SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
 top_layout = $(TOP_LAYOUT_ENV) $(LAYOUT) -exit -no_splash -threads $(TOP_THREADS) \
 	-log $(TOP_BUILD)/$(1).log flow/bevel_mc/$(1).tcl
 
@@ -45,9 +50,24 @@ $(TOP_PLACED) $(TOP_PLACED_DEF) &: $(call content,flow/bevel_mc/place.tcl flow/b
 top-place: $(TOP_PLACED_DEF)
 .PHONY: top-place
 
-$(TOP_CTS): $(call content,flow/bevel_mc/cts.tcl flow/bevel_mc/budget_table.tcl $(TOP_SDC) $(TOP_BUDGET_SDC)) \
-		$(TOP_PLACED)
+$(TOP_CTS): $(call content,flow/bevel_mc/cts.tcl $(TOP_TIMING_INPUTS)) $(TOP_PLACED) $(TOP_PIPE_FAST_LIB)
 	$(call top_layout,cts)
 
 top-cts: $(TOP_CTS)
 .PHONY: top-cts
+
+$(TOP_GRT): $(call content,flow/bevel_mc/grt.tcl $(TOP_TIMING_INPUTS)) $(TOP_CTS)
+	$(call top_layout,grt)
+
+top-grt: $(TOP_GRT)
+.PHONY: top-grt
+
+$(TOP_ROUTED): $(call content,flow/bevel_mc/route.tcl $(TOP_TIMING_INPUTS)) $(TOP_GRT)
+	$(call top_layout,route)
+
+$(TOP_FINAL) $(TOP_FINAL_DEF) &: $(call content,flow/bevel_mc/final.tcl $(TOP_TIMING_INPUTS)) $(TOP_ROUTED)
+	$(call top_layout,final)
+
+top-route: $(TOP_ROUTED)
+top-final: $(TOP_FINAL_DEF)
+.PHONY: top-route top-final

@@ -13,6 +13,7 @@ TOP_BUDGET_SDC = constraints/bevel_mc/budgets.sdc
 # Cells: the partition's flavours and bars, except that the reset synchronizers need DFFASRHQN
 TOP_CELL_LEFS = $(PIPE_CELL_LEFS)
 TOP_SLOW_LIBS = $(PIPE_SLOW_LIBS)
+TOP_FAST_LIBS = $(PIPE_FAST_LIBS)
 TOP_CLOCK_GATE = ICGx1_ASAP7_75t_L
 TOP_DONT_USE = $(filter-out DFFASRHQN* ICG%,$(PIPE_DONT_USE)) \
 	ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
@@ -21,6 +22,7 @@ TOP_DONT_USE = $(filter-out DFFASRHQN* ICG%,$(PIPE_DONT_USE)) \
 TOP_PIPE_VIEWS = $(PIPE_BUILD)/views
 TOP_PIPE_LEF = $(TOP_PIPE_VIEWS)/mc_pipe.lef
 TOP_PIPE_LIB = $(TOP_PIPE_VIEWS)/mc_pipe_SS.lib
+TOP_PIPE_FAST_LIB = $(TOP_PIPE_VIEWS)/mc_pipe_FF.lib
 
 # Stage databases
 TOP_SYNTH = $(TOP_BUILD)/synth.v
@@ -31,6 +33,14 @@ TOP_SCAN = $(TOP_BUILD)/scan.odb
 TOP_PLACED = $(TOP_BUILD)/place.odb
 TOP_PLACED_DEF = $(TOP_BUILD)/place.def
 TOP_CTS = $(TOP_BUILD)/cts.odb
+TOP_GRT = $(TOP_BUILD)/grt.odb
+TOP_ROUTED = $(TOP_BUILD)/route.odb
+TOP_FINAL = $(TOP_BUILD)/final.odb
+TOP_FINAL_DEF = $(TOP_BUILD)/final.def
+TOP_GDS = $(TOP_BUILD)/final.gds
+
+# Files that every timed stage after the tree reads
+TOP_TIMING_INPUTS = flow/bevel_mc/scenes.tcl flow/bevel_mc/budget_table.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BUDGET_SDC)
 
 $(TOP_BUILD):
 	mkdir -p $@
@@ -66,10 +76,26 @@ check-floorplan: $(TOP_PLACED_DEF) pipe-place
 	tests/check_floorplan_cases.sh $(TOP_PLACED_DEF) $(FLOORPLAN_CHECK_TOP)
 .PHONY: check-floorplan
 
-# Picture of the placed top, with the supply grid hidden
+# Pictures of the placed and the routed top, with the supply grid hidden
 $(TOP_BUILD)/place.png: $(TOP_PLACED_DEF) $(call content,flow/bevel_mc/image.py)
 	$(PYTHON_EXE) flow/bevel_mc/image.py --def $(TOP_PLACED_DEF) --out $@ \
 	    --lef $(ASAP7_TECH_LEF) $(addprefix --lef ,$(TOP_CELL_LEFS) $(TOP_PIPE_LEF))
 
+$(TOP_BUILD)/final.png: $(TOP_FINAL_DEF) $(call content,flow/bevel_mc/image.py)
+	$(PYTHON_EXE) flow/bevel_mc/image.py --def $(TOP_FINAL_DEF) --out $@ \
+	    --lef $(ASAP7_TECH_LEF) $(addprefix --lef ,$(TOP_CELL_LEFS) $(TOP_PIPE_LEF))
+
 top-image: $(TOP_BUILD)/place.png
-.PHONY: top-image
+top-final-image: $(TOP_BUILD)/final.png
+.PHONY: top-image top-final-image
+
+# GDS of the top with the partition's layout in each instance
+# The partition's GDS stands in for its LEF abstract, with the SRAM abstracts that it holds.
+$(TOP_GDS): $(call content,flow/bevel_mc/merge_gds.py) $(TOP_FINAL_DEF) $(PIPE_BUILD)/final.gds
+	$(PYTHON_EXE) flow/bevel_mc/merge_gds.py --def $(TOP_FINAL_DEF) --tech $(ASAP7)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(ASAP7_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PIPE_LEF)) \
+	    $(addprefix --gds ,$(foreach vt,$(PIPE_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PIPE_BUILD)/final.gds) \
+	    --out $@
+
+top-gds: $(TOP_GDS)
+.PHONY: top-gds

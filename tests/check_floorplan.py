@@ -282,6 +282,13 @@ def check_top(check, design, macros, args):
     band = min(box[0] for box in north + south) - die[0]
     check.expect(15.0 <= band <= 16.0, f"west band {band:.2f} um (15)")
 
+    check.step("stream slices")
+    slices = [(name, box_of(design, macros, name)) for name, component in design["components"].items()
+              if re.match(r"g_stream\[\d\]\.u_(cmd|pred)_slice\.", name) and component["master"].startswith(("SDF", "DFF"))]
+    outside = [name for name, box in slices if box[2] > die[0] + band + 1e-6]
+    check.expect(slices, f"{len(slices)} slice registers placed")
+    check.expect(not outside, f"every slice register lies in the west band ({len(outside)} outside{': ' + ', '.join(outside[:3]) if outside else ''})")
+
     check.step("keep-outs")
     halo_x, halo_y = (float(value) for value in settings_value(
         args.floorplan_settings, r"-halo_width_x ([0-9.]+) \\?\s*-halo_width_y ([0-9.]+)", "the partition halo"))

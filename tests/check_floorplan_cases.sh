@@ -8,7 +8,7 @@ work=build/bevel_mc/cases
 mkdir -p $work
 status=0
 
-for case in tests/cases/turned_partition tests/cases/missing_supply; do
+for case in tests/cases/turned_partition tests/cases/missing_supply tests/cases/slice_outside_band; do
     name=$(basename $case)
     echo "check_floorplan_cases: $name"
     sed -f $case/edit.sed $placed > $work/$name.def

@@ -80,6 +80,14 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
+# Cut the reset's path through each partition's handshake gates
+# cmd_ready, pred_valid, pred_plane, pred_last and miss_valid of a partition are its rst_n ANDed with a flop
+# that the same reset clears. On release that flop is still 0, so no edge passes the gate in that cycle, and an
+# assertion is asynchronous and resets the top's receivers as well. make pipe-reset-proof proves these outputs
+# low in the cycle after any reset cycle.
+set_false_path -through [get_pins u_pipe*/rst_n] \
+    -through [get_pins {u_pipe*/cmd_ready u_pipe*/pred_valid u_pipe*/pred_plane u_pipe*/pred_last u_pipe*/miss_valid}]
+
 # Crossings between clk and hclk
 # Bound every path between the clocks to one core period and drop their hold checks, because the only paths are
 # the request and acknowledge toggles into two-stage synchronizers and the words held stable behind them, which

@@ -29,8 +29,8 @@ proc clock_port {inst} {
     error "[$inst getName] has a clock from no port"
 }
 
-# Order flops through one band of rows after another
-proc serpentine {flops} {
+# Order flops through one band of rows after another, from the south or from the north
+proc serpentine {flops {direction -increasing}} {
     global band
     set rows {}
     foreach flop $flops {
@@ -38,11 +38,21 @@ proc serpentine {flops} {
     }
     set order {}
     set turn 0
-    foreach row [lsort -integer [dict keys $rows]] {
+    foreach row [lsort -integer $direction [dict keys $rows]] {
         lappend order {*}[lsort -integer [expr {$turn ? "-decreasing" : "-increasing"}] -index 1 [dict get $rows $row]]
         set turn [expr {!$turn}]
     }
     return [lmap flop $order { lindex $flop 0 }]
+}
+
+# Order flops north through the west half of a slice and back south through the east half
+# Both scan ports of a chain sit on the south edge, so the chain ends where it starts and no chain needs a
+# wire the height of the die to its scan_out port.
+proc loop {flops} {
+    set flops [lsort -integer -index 1 $flops]
+    set half [expr {[llength $flops] / 2}]
+    concat [serpentine [lrange $flops 0 [expr {$half - 1}]]] \
+        [serpentine [lrange $flops $half end] -decreasing]
 }
 
 # Sort the placed scan flops by clock
@@ -61,9 +71,9 @@ set flops [lsort -integer -index 1 [dict get $domains clk]]
 set total [llength $flops]
 for {set c 0} {$c < 4} {incr c} {
     set slice [lrange $flops [expr {$c * $total / 4}] [expr {($c + 1) * $total / 4 - 1}]]
-    dict set chains [expr {32 + $c}] [serpentine $slice]
+    dict set chains [expr {32 + $c}] [loop $slice]
 }
-dict set chains 36 [serpentine [dict get $domains hclk]]
+dict set chains 36 [loop [dict get $domains hclk]]
 
 # End no chain on a synchronizer's first stage
 # The crossing check allows only the second stage behind a first stage, so such a flop moves ahead of

@@ -25,6 +25,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source [file dirname [info script]]/regions.tcl
 global_placement -timing_driven -density 0.6
 
+# Drop the regions once global placement has used them
+# Detailed placement keeps every other cell out of a region, so the ports' buffers, the repairs and the clock
+# tree would otherwise be pushed out of the west band, away from the slices they serve.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Stitch the scan chains by location
 source [file dirname [info script]]/chains.tcl
 

@@ -80,6 +80,37 @@ proc registers_named {patterns} {
     return $found
 }
 
+# Add the clock gates whose gated registers all lie in the list
+# A gate left outside would be placed between its registers and the far end of its enable, and its clock
+# tree would then start away from the registers it gates.
+proc with_clock_gates {registers} {
+    global block
+    set members {}
+    foreach inst $registers {
+        dict set members [$inst getName] 1
+    }
+    set found $registers
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set inside 1
+        set loads 0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            incr loads
+            if {![dict exists $members [[$load getInst] getName]]} {
+                set inside 0
+                break
+            }
+        }
+        if {$inside && $loads} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 # Return the registers that a net reaches through at most a few gates, toward its loads or its driver
 proc registers_beside {net levels toward} {
     if {$net eq "NULL" || [llength [$net getITerms]] > 64} {
@@ -205,18 +236,31 @@ proc with_driven_gates {registers levels} {
     return [dict values $members]
 }
 
-# Put each stream's slices, miss queue, configuration and status registers beside its partition
-# Every partition port is registered inside the partition, and its budget leaves one repeater of wire to the
-# top's register, so these registers and the gates that feed only them stay beside the partition's pins.
+# Put each stream's command and result slices in the west band beside its ports
+# The slices register every stream port, so the ports see one short wire, and the long wire to the partition
+# lies between the slices and the partition's own pin registers, inside one period of the top. Each stream
+# takes an eighth of the band, stream 0 at the north, as its ports take an eighth of the west edge.
+set core_box [$block getCoreArea]
+set band_west [expr {[$core_box xMin] / double($dbu)}]
+set band_east [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? \
+    [[$inst getBBox] xMin] / double($dbu) - $halo : [continue]}}]]
+set band_top [expr {[$core_box yMax] / double($dbu)}]
+set band_share [expr {([$core_box yMax] - [$core_box yMin]) / double($dbu) / 8}]
+for {set stream 0} {$stream < 8} {incr stream} {
+    set high [expr {$band_top - $stream * $band_share}]
+    register_region stream$stream $band_west [expr {$high - $band_share}] $band_east $high \
+        [with_feeding_gates [with_clock_gates [registers_named [list "g_stream\\\[$stream\\\].*"]]] 8]
+}
+
+# Put each partition's miss queue, configuration and status registers beside its pins
+# Those registers face the partition's own pin registers across one wire, and the arbiter and the register file
+# behind them sit in the spine.
 for {set pipe 0} {$pipe < 8} {incr pipe} {
     set inst [$block findInst u_pipe$pipe]
-    lassign [pin_span $inst {pred_ cmd_}] low high
-    pin_region stream$pipe $inst [expr {$low - 10.0}] [expr {$high + 10.0}] \
-        [with_feeding_gates [registers_named [list "g_stream\\\[$pipe\\\].*"]] 3]
     lassign [pin_span $inst {miss_ cfg_ sts_}] low high
-    pin_region control$pipe $inst [expr {$low - 5.0}] [expr {$high + 5.0}] [with_feeding_gates [lsort -unique [concat \
-        [registers_named [list "u_miss_arbiter.g_queue\\\[$pipe\\\].*"]] \
-        [registers_at_pins $inst {miss_ cfg_ sts_}]]] 3]
+    pin_region control$pipe $inst [expr {$low - 5.0}] [expr {$high + 5.0}] [with_feeding_gates [with_clock_gates \
+        [lsort -unique [concat [registers_named [list "u_miss_arbiter.g_queue\\\[$pipe\\\].*"]] \
+        [registers_at_pins $inst {miss_ cfg_ sts_}]]]] 3]
 }
 
 # Put the R register midway between the outermost fill pins, in the middle of the spine

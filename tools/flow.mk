@@ -13,7 +13,7 @@ $(PIPE_SYNTH): $(call content,tools/synth.tcl $(PIPE_RTL) $(PIPE_CONSTRAINTS)) |
 	TOP=$(PIPE_TOP) OUT_DIR=$(PIPE_BUILD) THREADS=$(PIPE_THREADS) EFFORT=$(PIPE_EFFORT) \
 	SLOW_LIBS="$(PIPE_SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" CLOCK_GATE=$(PIPE_CLOCK_GATE) \
 	TECH_LEF=$(ASAP7_TECH_LEF) CELL_LEFS="$(PIPE_CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
-	DONT_USE="$(PIPE_DONT_USE)" RTL_FILES="$(PIPE_RTL)" SDC=constraints/mc_pipe/func.sdc \
+	DONT_USE="$(PIPE_DONT_USE)" RTL_FILES="$(PIPE_RTL)" SDC=$(PIPE_FUNC_SDC) \
 	$(SYNTHESIS) --run-record $(PIPE_BUILD)/synth.run.json tools/synth.tcl 2> $(PIPE_BUILD)/synth.log \
 	    || { tail -20 $(PIPE_BUILD)/synth.log; exit 1; }
 	grep FLOW-040 $(PIPE_BUILD)/synth.log
@@ -26,7 +26,7 @@ pipe-synth: $(PIPE_SYNTH)
 PIPE_LAYOUT_ENV = BUILD_DIR=$(PIPE_BUILD) PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
 	CELL_LEFS="$(PIPE_CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	CELL_LIBS="$(PIPE_SLOW_LIBS)" FAST_CELL_LIBS="$(PIPE_FAST_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
-	SDC_FILE=constraints/mc_pipe/func.sdc SHIFT_SDC_FILE=constraints/mc_pipe/shift.sdc \
+	SDC_FILE=$(PIPE_FUNC_SDC) SHIFT_SDC_FILE=constraints/mc_pipe/shift.sdc \
 	DONT_USE="$(PIPE_LAYOUT_DONT_USE)"
 pipe_layout = $(PIPE_LAYOUT_ENV) $(LAYOUT) -exit -no_splash -threads $(PIPE_THREADS) \
 	-log $(PIPE_BUILD)/$(1).log flow/mc_pipe/$(1).tcl
@@ -49,16 +49,19 @@ $(PIPE_SCAN): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scan.tcl) $(PIPE_
 $(PIPE_GLOBAL): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/global_place.tcl flow/mc_pipe/chains.tcl) $(PIPE_SCAN)
 	$(call pipe_layout,global_place)
 
-$(PIPE_PLACED): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/place.tcl) $(PIPE_GLOBAL)
+$(PIPE_PLACED): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/place.tcl flow/mc_pipe/port_registers.tcl) \
+	    $(PIPE_GLOBAL)
 	$(call pipe_layout,place)
 
-$(PIPE_CTS): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/cts.tcl) $(PIPE_PLACED)
+$(PIPE_CTS): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/cts.tcl \
+	    flow/mc_pipe/restitch.tcl) $(PIPE_PLACED)
 	$(call pipe_layout,cts)
 
 $(PIPE_GRT): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/grt.tcl) $(PIPE_CTS)
 	$(call pipe_layout,grt)
 
-$(PIPE_ROUTED): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/route.tcl) $(PIPE_GRT)
+$(PIPE_ROUTED): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/route.tcl \
+	    flow/mc_pipe/port_registers.tcl) $(PIPE_GRT)
 	$(call pipe_layout,route)
 
 $(PIPE_BUILD)/6_global.v $(PIPE_BUILD)/6_global.def: $(PIPE_GLOBAL)
@@ -102,9 +105,10 @@ define pipe_expect_failure
 	@echo "Fault $(1): stopped as expected: `grep -m1 "$(3)" $(PIPE_FAULTS)/$(1)/run.log`"
 endef
 
-pipe-flow-faults: $(PIPE_SCAN)
+pipe-flow-faults: $(PIPE_SCAN) $(PIPE_PLACED)
 	@rm -rf $(PIPE_FAULTS)
-	@for name in withdrawn_synthesis withdrawn_layout unmatched untimed overlap_macro open_supply abstract_macro; do \
+	@for name in withdrawn_synthesis withdrawn_layout unmatched untimed overlap_macro open_supply abstract_macro \
+	    far_register; do \
 	    mkdir -p $(PIPE_FAULTS)/$$name; done
 	$(call pipe_expect_failure,withdrawn_synthesis,\
 	    TOP=mc_pipe OUT_DIR=$(PIPE_FAULTS)/withdrawn_synthesis THREADS=$(PIPE_THREADS) EFFORT=low \
@@ -141,6 +145,10 @@ pipe-flow-faults: $(PIPE_SCAN)
 	    $(PIPE_KLAYOUT_ENV) CELL_GDS="$(foreach vt,$(PIPE_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	    $(PYTHON_EXE) flow/mc_pipe/merge_gds.py $(PIPE_CASES)/abstract_macro.def \
 	    $(PIPE_FAULTS)/abstract_macro/abstract_macro.gds,cells without a layout)
+	@cp $(PIPE_PLACED) $(PIPE_FAULTS)/far_register/7_place.odb
+	$(call pipe_expect_failure,far_register,\
+	    $(PIPE_LAYOUT_ENV) BUILD_DIR=$(PIPE_FAULTS)/far_register \
+	    $(LAYOUT) -exit -no_splash $(PIPE_CASES)/far_register.tcl,registers lie more than)
 	@echo "All flow checks stopped their stage on the bad inputs"
 .PHONY: pipe-flow-faults
 

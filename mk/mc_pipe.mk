@@ -7,7 +7,10 @@ PIPE_RTL ?= $(addprefix rtl/,$(addsuffix .sv,mc_pipe mc_window mc_cache mc_tags 
 	mc_sram mc_align mc_fill mc_fill_buffer mc_length_cache mc_decomp mc_cmd_fifo mc_interp \
 	mc_interp_queue mc_interp_filter mc_interp_csa))
 
-PIPE_CONSTRAINTS := $(addprefix constraints/mc_pipe/,func.sdc shift.sdc ports.sdc)
+# Constraints by mode
+# PIPE_FUNC_SDC can name a trial copy of the functional constraints, with its budgets changed.
+PIPE_FUNC_SDC ?= constraints/mc_pipe/func.sdc
+PIPE_CONSTRAINTS := $(PIPE_FUNC_SDC) $(addprefix constraints/mc_pipe/,shift.sdc ports.sdc)
 
 # Kit
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -103,3 +106,41 @@ $(PIPE_BUILD)/final.gds: $(call content,flow/mc_pipe/merge_gds.py) $(PIPE_ROUTED
 
 pipe-gds: $(PIPE_BUILD)/final.gds
 .PHONY: pipe-gds
+
+# Proof behind the reset's cut to the handshake outputs
+# Every register starts in any state, so two steps cover them all. The macros' read ports are free,
+# and the RTL's own assertions are left out, since they hold only from reset. The reader flattens the
+# design, so the property's assertion is told from the rest by its source file.
+PIPE_PROOF := $(PIPE_BUILD)/reset_proof
+PIPE_PROOF_MACRO := tests/cases/mc_pipe_flow/free_macro.sv
+PIPE_PROOF_PROPERTY := tests/cases/mc_pipe_flow/reset_release.sv
+
+# pipe_reset_proof: folder, RTL files
+pipe_reset_proof = mkdir -p $(1) && \
+	printf '%s\n' '[options]' 'mode bmc' 'depth 2' '' '[engines]' 'smtbmc yices' '' '[script]' \
+	    'read_slang --top mc_pipe $(notdir $(PIPE_PROOF_MACRO) $(2) $(PIPE_PROOF_PROPERTY))' \
+	    'prep -top mc_pipe' 'setundef -undriven -anyseq' \
+	    'select -assert-min 1 a:src=*reset_release.sv* t:$$check %i' \
+	    'chformal -remove * a:src=*reset_release.sv* %d' '' \
+	    '[files]' $(abspath $(PIPE_PROOF_MACRO) $(2) $(PIPE_PROOF_PROPERTY)) > $(1)/reset_release.sby && \
+	(cd $(1) && sby -f reset_release.sby > sby.log 2>&1)
+
+pipe-reset-proof: $(call content,$(PIPE_RTL) $(PIPE_PROOF_MACRO) $(PIPE_PROOF_PROPERTY))
+	@echo "Reset proof: running"
+	@$(call pipe_reset_proof,$(PIPE_PROOF),$(PIPE_RTL)) || { tail -5 $(PIPE_PROOF)/sby.log; exit 1; }
+	@echo "Reset proof: `grep -o 'DONE.*' $(PIPE_PROOF)/sby.log`"
+
+# Check that the proof fails on a command queue whose ready flop leaves reset high
+PIPE_PROOF_FAULT := $(PIPE_PROOF)/fault
+pipe-reset-proof-fault:
+	@mkdir -p $(PIPE_PROOF_FAULT)/rtl
+	@sed "s/ready_q <= 1'b0;/ready_q <= 1'b1;/" rtl/mc_cmd_fifo.sv > $(PIPE_PROOF_FAULT)/rtl/mc_cmd_fifo.sv
+	@grep -q "ready_q <= 1'b1;" $(PIPE_PROOF_FAULT)/rtl/mc_cmd_fifo.sv || { echo "Reset proof fault: no edit made"; exit 1; }
+	@echo "Reset proof fault: running"
+	@if $(call pipe_reset_proof,$(PIPE_PROOF_FAULT),$(patsubst rtl/mc_cmd_fifo.sv,$(PIPE_PROOF_FAULT)/rtl/mc_cmd_fifo.sv,$(PIPE_RTL))); then \
+	    echo "Reset proof fault: the proof passed, so it is broken"; exit 1; fi
+	@grep -q "DONE (FAIL" $(PIPE_PROOF_FAULT)/sby.log || { echo "Reset proof fault: failed without a counterexample"; \
+	    tail -5 $(PIPE_PROOF_FAULT)/sby.log; exit 1; }
+	@echo "Reset proof fault: failed as expected: `grep -m1 'failed assertion' $(PIPE_PROOF_FAULT)/sby.log`"
+
+.PHONY: pipe-reset-proof pipe-reset-proof-fault

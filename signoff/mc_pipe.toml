@@ -35,19 +35,14 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "no reset synchronizer inside the pipe reads it"
 
-# Port budgets from the top's plan (derived in constraints/mc_pipe/func.sdc)
-# Registered ports, driven and received by top registers one partition crossing away
+# Port budgets (derived in constraints/mc_pipe/func.sdc)
+# The top keeps 550 ps of each link to its stream slices and its R data register, since the long
+# wires lie on its side, and the pipe keeps 334 ps between a pin and its register
 [[timing.port]]
-name = ["cmd_*", "pred_*", "miss_*", "cfg_*", "sts_*"]
+name = ["cmd_*", "pred_*", "miss_*", "cfg_*", "sts_*", "fill_*"]
 modes = ["func"]
-input_ns = [0.0, 0.18]
-output_ns = [-0.05, 0.15]
-
-# Fill data, broadcast from the spine centre to pipes up to two crossings away
-[[timing.port]]
-name = ["fill_*"]
-modes = ["func"]
-input_ns = [0.0, 0.27]
+input_ns = [0.0, 0.55]
+output_ns = [-0.05, 0.55]
 
 # The top's synchronized core reset, through its distribution tree
 [[timing.port]]

@@ -87,6 +87,11 @@ foreach pin $macro_clocks {
 global_connect
 detailed_placement
 
+# Stitch the chains again along the tree
+# Chains stitched by location hop between flops on different clock branches, and most such hops
+# missed hold in shift, which cost about 2,500 buffers.
+source flow/mc_pipe/restitch.tcl
+
 # Time the ports against the tree
 # The port budgets count from the mean arrival at the flops, which exists only now.
 set ::clock_tree_built 1

@@ -8,6 +8,25 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
 estimate_parasitics -placement
 
+# Pull far port registers to their pins
+# Global placement puts a lone register between its pin and distant loads when the input has time
+# to spare: the configuration registers stood 62 um from their pins. Such a register moves to its
+# pin's column at the bottom row, and legalization and repair follow.
+source flow/mc_pipe/port_registers.tcl
+set dbu [$block getDefUnits]
+set bottom [[$block getCoreArea] yMin]
+set pulled 0
+foreach port [get_ports $budgeted_ports] {
+    foreach entry [port_registers $port] {
+        lassign $entry inst distance pin_x
+        if {$distance <= $register_reach || [[$inst getMaster] isBlock]} continue
+        $inst setLocation [expr {round($pin_x * $dbu)}] $bottom
+        incr pulled
+    }
+}
+puts "Pulled $pulled port registers to their pins"
+estimate_parasitics -placement
+
 # Put a buffer on every port
 # Port buffering passes over inputs held by case analysis, so scan_en gets its buffer by hand.
 # test_mode is read by nothing inside the pipe.

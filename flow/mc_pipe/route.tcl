@@ -51,6 +51,10 @@ report_tns -digits 1
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_design_area
 
+# Check that the port registers sit beside their pins
+source flow/mc_pipe/port_registers.tcl
+check_port_registers
+
 write_db $::env(BUILD_DIR)/10_route.odb
 write_def $::env(BUILD_DIR)/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(BUILD_DIR)/10_route.v

@@ -75,7 +75,7 @@
       "+test=misses +seed=2",
       "+test=backpressure +seed=3",
       "+test=core_reset +seed=4",
-      "+test=fabric_reset +seed=5",
+      "+test=fabric_reset +seed=5 +period_ns=1.5",
       "+test=reconfig +seed=6",
       "+test=large +seed=7",
       "+test=edges +seed=8",

@@ -56,7 +56,9 @@ the remainder section, 8 x *k* bits with sample *i*'s remainder at offset *i* x 
 ``ones`` + 8 + 8\ *k* bits long, and the header alone gives the start of every body.
 
 The encoder picks for each group the *k* with the fewest bits among those whose ``ones`` fits in 5 bits,
-taking the smaller *k* on a tie. *k* = 7 always fits, because *q* is then at most 1.
+taking the smaller *k* on a tie. *k* = 7 always fits, because *q* is then at most 1. The decoder reads *k*
+from the header and accepts any *k* whose ``ones`` fits in 5 bits and whose group body is at most 72 bits
+(the body at *k* = 7), so a block coded with another choice still decodes and stays within 5 beats.
 
 The coded length of a block is (64 + the sum of its body lengths) / 128 beats, rounded up, from 1 to 5. The
 worst case is 64 + 8 x (8 + 8 + 56) = 640 bits, exactly 5 beats. Bits past the end of the stream in its last

@@ -96,7 +96,9 @@ repeated from the read register, so a window at a picture edge loads the banks n
 
 The blocks of the sub-block being read and of the next one are locked. A sub-block needs at most 8 blocks,
 so at most 16 of the 32 blocks are locked, a victim always exists, and a 64 x 64 command cannot deadlock the
-cache. A victim is chosen only among unlocked blocks that are not being filled.
+cache. A victim is chosen only among unlocked blocks that are not being filled: an invalid block while one
+exists, otherwise the next eligible block after the last victim. So the first 32 blocks after a reset or a
+new picture all stay in the cache.
 
 A command with ``cmd_newpic`` waits until every fill of the pipe has landed and then invalidates every tag
 and the length cache, because a DPB slot may hold a new picture.

@@ -57,15 +57,18 @@ and returns data up to 200 cycles late. It resets with ``rst_n``.
        back-to-back 16 x 16 hits a stream covering chroma offsets 0 to 7. Prints ``FIGURE hit_lane_pct``
        and ``FIGURE hit_latency_cycles``, and gives the activity for power.
    * - ``misses``
-     - Thrashing cache, every sample of filled lines read back, ``ARLEN`` against coded lengths of 1 to 5.
+     - Thrashing cache, every sample of filled lines read back, ``ARLEN`` against coded lengths of 1 to 5,
+       and half the blocks coded with long unary sections (groups of 28 or more ones).
    * - ``backpressure``
      - Random ``pred_ready``, address and data stalls, interleaved IDs.
    * - ``core_reset``
      - ``rst_n`` alone with bursts outstanding; no handshake moves during reset; ERROR on AHB-Lite; a
        command in the first cycle after reset.
    * - ``fabric_reset``
-     - ``hresetn`` alone during a wait-stated access; streams keep running; an access in the first cycle
-       after the reset.
+     - ``hresetn`` alone during a wait-stated access and over a single ``hclk`` edge; streams keep running;
+       an access in the first cycle after the reset; no access is replayed into the core. This run has
+       ``clk`` at 1.5 ns, because only then is an interrupted read still being acknowledged when the next
+       access is taken.
    * - ``reconfig``
      - Disable with work in flight, refused configuration write, idle, new layout and pictures in the same
        slots, ``cmd_newpic`` with fills in flight.
@@ -74,19 +77,31 @@ and returns data up to 200 cycles late. It resets with ``rst_n``.
    * - ``edges``
      - Pictures from 16 samples to 4096 wide or tall, extreme vectors, windows wholly outside.
    * - ``registers``
-     - Every register, unmapped offsets, wrong sizes, W1C bits, error beats and ``FILL_ERR``.
+     - Every register, unmapped offsets, wrong sizes, W1C bits, error beats and ``FILL_ERR``; every field
+       written, held while the others are written, and then written with its complement; accesses swept
+       across a core reset.
    * - ``vectors``
      - The SystemVerilog reference against the Python model's vector files, then the model's commands.
 
 The partition testbench (``mc_pipe_tb``) acts as the top. It sends commands and receives predictions and
 misses by the link rule of the interface document, and has the runs ``workload``, ``misses``,
-``backpressure``, ``reset``, ``newpic``, ``disable``, ``large``, ``edges`` and ``fill_err``.
+``backpressure``, ``reset``, ``newpic``, ``disable``, ``large``, ``edges`` and ``fill_err``. Its ``newpic``
+run also reads exactly 32 blocks after a reset and then reads them all again with no miss allowed, and hits
+six locked blocks while missing two, so the victim search passes locked tags. Its ``misses`` run has a
+phase with no read latency, so a length beat lands in the cycle of the next length miss.
 
 Each unit also has a testbench of its own in ``tb/unit``. Those are the RTL's own tests, and no sign-off
 figure rests on them.
 
 What is not checked
 -------------------
+
+* A full fill buffer: the runs reach at most 23 of its 24 beats.
+* The lock bits of tag entries other than the six that the lock test fills first.
+* Mutants that survive the sign-off draw at the top: one proved equivalent (a constant bit of a filter's
+  adder tree), two equivalent by argument (the new-picture wait on pending blocks, the first-row flag of
+  the alignment unit), and two that no top-level input was found to reach (the second length miss of a
+  request landing with the first map beat, and a write enable of the fill buffer held on).
 
 * ``ARCACHE`` and ``ARPROT``, which have no specified value, and ``scan_out`` at the RTL level.
 * The round-robin order of the miss arbiter, which the ports do not show; the top's unit testbench checks

@@ -90,11 +90,14 @@ top-final-image: $(TOP_BUILD)/final.png
 .PHONY: top-image top-final-image
 
 # GDS of the top with the partition's layout in each instance
-# The partition's GDS stands in for its LEF abstract, with the SRAM abstracts that it holds.
-$(TOP_GDS): $(call content,flow/bevel_mc/merge_gds.py) $(TOP_FINAL_DEF) $(PIPE_BUILD)/final.gds
+# The partition's GDS stands in for its LEF abstract, with the SRAM abstracts that it holds. Its path is
+# spelled out, because a prerequisite is expanded as this file is read, before the partition's settings.
+TOP_PIPE_GDS = build/mc_pipe/final.gds
+
+$(TOP_GDS): $(call content,flow/bevel_mc/merge_gds.py) $(TOP_FINAL_DEF) $(TOP_PIPE_GDS)
 	$(PYTHON_EXE) flow/bevel_mc/merge_gds.py --def $(TOP_FINAL_DEF) --tech $(ASAP7)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(ASAP7_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PIPE_LEF)) \
-	    $(addprefix --gds ,$(foreach vt,$(PIPE_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PIPE_BUILD)/final.gds) \
+	    $(addprefix --gds ,$(foreach vt,$(PIPE_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_PIPE_GDS)) \
 	    --out $@
 
 top-gds: $(TOP_GDS)

@@ -18,6 +18,25 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Rename nets that share an instance's name
+# The clock tree names each of its buffers and the net that the buffer drives alike, which a Verilog
+# netlist can't hold.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set net [$block findNet [$inst getName]]
+    if {$net ne "NULL"} {
+        puts "final: net [$inst getName] renamed [$inst getName]_out"
+        $net rename "[$inst getName]_out"
+    }
+}
+
+# Write the layout before extraction
+# Extraction drops the router's metal patches from the session, so a database or DEF written after it loses
+# them.
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(RESULTS_DIR)/final.v
+
 # Report the timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach scene {slow fast budget shift} {
@@ -32,7 +51,4 @@ report_tns -min -digits 1
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
 report_design_area
 
-write_db $::env(RESULTS_DIR)/final.odb
-write_def $::env(RESULTS_DIR)/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(RESULTS_DIR)/final.v
 write_spef $::env(RESULTS_DIR)/final.spef

@@ -1,6 +1,7 @@
 # Top GDS from the routed DEF and the partition's GDS
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -14,21 +15,21 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # Read the DEF with every LEF named in full
-# The technology file's own LEF paths count from the DEF's folder, and a DEF read without the technology
-# LEF loses its signal vias with only a warning.
+# The reader looks for a relative LEF path in the DEF's folder, and a DEF read without the technology LEF
+# loses its signal vias with only a warning.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lef
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
+via_prefix = config.via_cellname_prefix
 options.lefdef_config = config
 layout = db.Layout()
 print(f"merge: reading {args.def_file}")
 layout.read(args.def_file, options)
 top = layout.top_cell()
-via_prefix = config.via_cellname_prefix
 abstracts = {cell.name for cell in layout.each_cell()
              if cell.cell_index() != top.cell_index() and not cell.name.startswith(via_prefix)}
 

@@ -81,12 +81,17 @@ set scan [concat [port_names $bits scan_*] [port_names $bits test_mode]]
 set_io_pin_constraint -pin_names $scan -region [format "bottom:%.3f-%.3f" 20.0 [expr {$centre - 12}]]
 
 # Fix the clocks and resets at the south edge on the centre line
-# The core clock enters right under the centre channel, up which its trunk runs to the spine.
+# The core clock enters right under the centre channel, up which its trunk runs to the spine. The pins are
+# snapped to the M5 tracks, because place_pin takes the location as given and the router flags a pin that lies
+# off its layer's track grid.
 set fixed_layer M5
-place_pin -pin_name clk -layer $fixed_layer -location [list $centre 0.5] -pin_size {0.024 1.0}
-place_pin -pin_name rst_n -layer $fixed_layer -location [list [expr {$centre - 3.024}] 0.5] -pin_size {0.024 1.0}
-place_pin -pin_name hclk -layer $fixed_layer -location [list [expr {$centre + 3.024}] 0.5] -pin_size {0.024 1.0}
-place_pin -pin_name hresetn -layer $fixed_layer -location [list [expr {$centre + 6.048}] 0.5] -pin_size {0.024 1.0}
+set track_pitch 0.048
+set track_offset 0.012
+set pin_x [expr {$track_offset + round(($centre - $track_offset) / $track_pitch) * $track_pitch}]
+place_pin -pin_name clk -layer $fixed_layer -location [list $pin_x 0.5] -pin_size {0.024 1.0}
+place_pin -pin_name rst_n -layer $fixed_layer -location [list [expr {$pin_x - 3.024}] 0.5] -pin_size {0.024 1.0}
+place_pin -pin_name hclk -layer $fixed_layer -location [list [expr {$pin_x + 3.024}] 0.5] -pin_size {0.024 1.0}
+place_pin -pin_name hresetn -layer $fixed_layer -location [list [expr {$pin_x + 6.048}] 0.5] -pin_size {0.024 1.0}
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 

@@ -23,13 +23,40 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Place the top's own cells, with the registers at the partition ports in their regions
 source [file dirname [info script]]/regions.tcl
+
+# Thin out the cells where the routes turn into the spine
+# The AXI read data comes down the centre channel and turns along the spine, and the streams' wires leave the
+# west band at its corners with the spine. Partial blockages hold global placement to a low density there, so
+# that the cell pins leave the lower layers free for those turns.
+set columns [lsort -unique -real [lmap inst $pipes {expr {[[$inst getBBox] xMin] / double($dbu)}}]]
+set channel_east [lindex $columns 2]
+set channel_west [expr {[lindex $columns 1] + [[[lindex $pipes 0] getMaster] getWidth] / double($dbu)}]
+set spine_south [expr {$spine_low / double($dbu)}]
+set spine_north [expr {$spine_high / double($dbu)}]
+create_blockage -region [list $channel_west [expr {$spine_north - 26.0}] [expr {$channel_east + 10.0}] $spine_north] \
+    -max_density 40
+create_blockage -region [list $band_west [expr {$spine_north - 6.0}] $band_east [expr {$spine_north + 4.0}]] \
+    -max_density 50
+create_blockage -region [list $band_west [expr {$spine_south - 4.0}] $band_east [expr {$spine_south + 6.0}]] \
+    -max_density 50
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    puts [format "place: blockage (%.1f %.1f) (%.1f %.1f) at %.0f %%" [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+        [$blockage getMaxDensity]]
+}
+
 global_placement -timing_driven -density 0.6
 
-# Drop the regions once global placement has used them
+# Drop the regions and blockages once global placement has used them
 # Detailed placement keeps every other cell out of a region, so the ports' buffers, the repairs and the clock
-# tree would otherwise be pushed out of the west band, away from the slices they serve.
+# tree would otherwise be pushed out of the west band, away from the slices they serve. The placement check
+# counts the fixed taps under a partial blockage as faults.
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
+}
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
 }
 
 # Stitch the scan chains by location

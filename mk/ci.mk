@@ -10,9 +10,9 @@ ci: tools-present
 	@echo "ci: reference model tests"
 	python3 -m pytest -q model/tests
 	@echo "ci: partition function checks"
-	signoff run signoff/mc_pipe.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/mc_pipe_function
+	signoff run signoff/mc_pipe.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mc_pipe_function
 	@echo "ci: top function checks"
-	signoff run signoff/bevel_mc.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/bevel_mc_function
+	signoff run signoff/bevel_mc.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bevel_mc_function
 	@echo "ci: partition flow through global placement"
 	$(MAKE) pipe-global
 	@echo "ci: equivalence of the placed partition netlist with the RTL"

@@ -41,14 +41,36 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - 47,192
      - 11,330
      - partition routed
+   * - P3
+     - ``mc_pipe``
+     - signed off (550 ps port budgets, registered configuration)
+     - +31.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 45,910
+     - 8,384
+     - partition signed off
    * - T1
      - ``bevel_mc``
-     - detailed placement on placed partition views, ideal clocks
-     - -12.3
-     - -70
+     - global route on routed partition views (slices in the west band)
+     - +0.9
+     - 0
+     - +2.8
+     - 53
      - -
+     - 31,045 synthesized
      - -
-     - -
-     - 26,436 synthesized
-     - -
-     - top placement
+     - top routed
+   * - T2
+     - ``bevel_mc``
+     - detailed route, fill, GDS
+     - +20.5
+     - 0
+     - +5.9
+     - 28
+     - 0
+     - 45,726
+     - 149,419 (die)
+     - top routed

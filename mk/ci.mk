@@ -3,8 +3,8 @@
 CI_OUT := build/ci
 CI_CORES := 8
 
-# Views of the partition from its global placement, since CI stops there
-CI_VIEWS = PIPE_VIEW_DB=$(PIPE_BUILD)/6_global.odb PIPE_VIEW_CLOCK_TREE=0 PIPE_VIEW_PARASITICS=placement
+# Views of the partition from its detailed placement, since CI builds no clock tree
+CI_VIEWS = PIPE_VIEW_DB=$(PIPE_PLACED) PIPE_VIEW_CLOCK_TREE=0 PIPE_VIEW_PARASITICS=placement
 
 ci: tools-present
 	@echo "ci: reference model tests"
@@ -19,15 +19,17 @@ ci: tools-present
 	$(MAKE) pipe-equivalence-6_global
 	@echo "ci: proof behind the partition's reset exception"
 	$(MAKE) pipe-reset-proof
+	@echo "ci: partition through detailed placement"
+	$(MAKE) pipe-place
 	@echo "ci: early sign-off of the placed partition"
-	signoff run signoff/mc_pipe.toml -j $(CI_CORES) --early $(PIPE_BUILD)/6_global.def --out $(CI_OUT)/mc_pipe_early
+	signoff run signoff/mc_pipe.toml -j $(CI_CORES) --early $(PIPE_PLACED_DEF) --out $(CI_OUT)/mc_pipe_early
 	@echo "ci: early sign-off of the synthesized top, against views of the placed partition"
 	$(MAKE) pipe-views $(CI_VIEWS)
 	$(MAKE) top-synth $(CI_VIEWS)
 	signoff run signoff/bevel_mc.toml -j $(CI_CORES) --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/bevel_mc_early
 	@echo "ci: floorplan and scan targets"
-	python3 tests/check_floorplan.py pipe $(PIPE_BUILD)/6_global.def $(FLOORPLAN_CHECK_PIPE)
+	python3 tests/check_floorplan.py pipe $(PIPE_PLACED_DEF) $(FLOORPLAN_CHECK_PIPE)
 	@echo "ci: flow refusals on bad inputs"
 	$(MAKE) pipe-flow-faults
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 .PHONY: ci

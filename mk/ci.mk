@@ -28,8 +28,13 @@ ci: tools-present
 	$(MAKE) top-synth $(CI_VIEWS)
 	signoff run signoff/bevel_mc.toml -j $(CI_CORES) --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/bevel_mc_early
 	@echo "ci: floorplan and scan targets"
-	python3 tests/check_floorplan.py pipe $(PIPE_PLACED_DEF) $(FLOORPLAN_CHECK_PIPE)
+	$(MAKE) check-floorplan-pipe
 	@echo "ci: flow refusals on bad inputs"
 	$(MAKE) pipe-flow-faults
 	@echo "ci: 13 passed, 0 failed"
 .PHONY: ci
+
+# Floorplan and scan targets of the placed partition
+check-floorplan-pipe:
+	python3 tests/check_floorplan.py pipe $(PIPE_PLACED_DEF) $(FLOORPLAN_CHECK_PIPE)
+.PHONY: check-floorplan-pipe

@@ -82,4 +82,6 @@ Scan
 ``scan_in`` and ``scan_out`` have 37 bits. Bit 4\ *p* + *c* is chain *c* of pipe *p*, bits 32 to 35 are the
 top's chains on ``clk`` and bit 36 the top's chain on ``hclk``. Scan is mux-D. Hold ``scan_en`` and
 ``test_mode`` at 1 during shift, with both clocks at 100 MHz or slower. The chains are built from SDFH flops,
-whose output inverts, so a chain passes an odd or even number of inversions as its pin order file states.
+whose output inverts, so each chain delivers its data inverted or true according to the inversions along
+it. The scan shift check (``make scan-shift-pipe``, ``make scan-shift-top``) reports the length and polarity
+of every chain: in the partition every chain holds about 2,810 flops and inverts.

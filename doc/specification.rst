@@ -288,6 +288,12 @@ the bottom row MX, so every partition's pin edge faces the spine. The AXI4 pins 
 north edge, the AHB-Lite pins on the south edge east of centre, and ``clk``, ``hclk`` and the resets at the
 centre of the south edge. Stream pins run down the west edge, stream 0 at the north. The top routes up to M7.
 
+The plan's outlines assumed 26,000 cells a pipe. The pipe has about 40,000 (11,250 of them registers), so
+the outlines are derived from the synthesized area instead. The partition's width is its height plus
+13.75 um, which makes 15 + 4 *W* + 3 x 10 twice 2 *H* + 50, so the die comes out about twice as wide as
+tall. A pin band of 2.16 um with no rows or straps runs along the partition's spine edge, and the two
+macros of a bank stand 2.16 um apart, so the router can reach the pins between them.
+
 .. list-table:: Sizes
    :header-rows: 1
 
@@ -297,12 +303,12 @@ centre of the south edge. Stream pins run down the west edge, stream 0 at the no
      - 16.72 x 42.0 um, 702 um2
    * - macros per partition
      - 4, 2,809 um2
-   * - partition outline (plan)
-     - 116 x 92 um, 10,672 um2
-   * - standard-cell area at 53% (plan outline)
-     - about 4,170 um2
-   * - top die (plan)
-     - 515 x 250 um; 15 + 4 x 116 + 3 x 10 = 509 um of width, 2 x 92 + 50 = 234 um of height
+   * - partition outline
+     - 139.536 x 127.440 um; standard cells 52.9% of the core less the macros and their halos
+   * - top die
+     - 608.256 x 319.410 um, 1.90:1; west band 15.12 um, channels 9.94 um, spine 51.84 um
+   * - plan outlines, for comparison
+     - partition 116 x 92 um, die 515 x 250 um
 
 Power
 -----

@@ -71,3 +71,15 @@ $(TOP_FINAL) $(TOP_FINAL_DEF) &: $(call content,flow/bevel_mc/final.tcl $(TOP_TI
 top-route: $(TOP_ROUTED)
 top-final: $(TOP_FINAL_DEF)
 .PHONY: top-route top-final
+
+# Hold ECO on the routed top
+# The ECO rewrites the final files in place, so it runs only when asked, and it never remakes the stages
+# before it. The first call saves the pre-ECO files with sign-off's parasitics of them (SS, TT and FF.spef),
+# and every call starts from that copy, so that a second call repeats the first rather than stacking on it. The GDS is then merged from the new DEF, with
+# the DEF held as new and the stages behind it left alone.
+top-eco:
+	test -f $(TOP_PRE_ECO)/final.odb || { mkdir -p $(TOP_PRE_ECO) && \
+	    cp $(addprefix $(TOP_BUILD)/,$(TOP_ECO_FILES)) $(TOP_ECO_PARASITICS)/*.spef $(TOP_PRE_ECO)/; }
+	ECO_SOURCE_DB=$(TOP_PRE_ECO)/final.odb ECO_PARASITICS=$(TOP_PRE_ECO) ECO_REPAIR_OPTIONS=-skip_cell_moves $(call top_layout,eco)
+	$(MAKE) -o $(TOP_FINAL_DEF) -W $(TOP_FINAL_DEF) -o $(TOP_PIPE_GDS) $(TOP_GDS)
+.PHONY: top-eco

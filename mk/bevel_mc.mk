@@ -39,6 +39,11 @@ TOP_FINAL = $(TOP_BUILD)/final.odb
 TOP_FINAL_DEF = $(TOP_BUILD)/final.def
 TOP_GDS = $(TOP_BUILD)/final.gds
 
+# Hold ECO on the routed top, from the files that sign-off read and its parasitics of them
+TOP_PRE_ECO = $(TOP_BUILD)/pre_eco
+TOP_ECO_FILES = final.odb final.def final.v final.spef final.gds
+TOP_ECO_PARASITICS = build/signoff/bevel_mc/parasitics
+
 # Files that every timed stage after the tree reads
 TOP_TIMING_INPUTS = flow/bevel_mc/scenes.tcl flow/bevel_mc/budget_table.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BUDGET_SDC)
 

@@ -74,3 +74,14 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - 45,726
      - 149,419 (die)
      - top routed
+   * - T3
+     - ``bevel_mc``
+     - hold ECO on the routed database
+     - +30.9 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - -
+     - 0
+     - -
+     - 149,495 (die)
+     - top sign-off and hold ECO

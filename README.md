@@ -21,8 +21,8 @@ power figures rest on the macro's typical-only model and are estimates.
 
 | Target | Limit | Partition `mc_pipe` | Top `bevel_mc` | Run |
 |---|---|---|---|---|
-| Core clock at SS with OCV, setup | 909 ps, slack >= 0 | +31.9 ps | +20.5 ps against the partition views (flow, extracted) | P3 sign-off; T2 |
-| Hold at FF | slack >= 0 | +7.0 ps | +5.9 ps (flow, extracted) | P3 sign-off; T2 |
+| Core clock at SS with OCV, setup | 909 ps, slack >= 0 | +31.9 ps | +30.9 ps | P3 sign-off; T3 sign-off slack check |
+| Hold at FF | slack >= 0 | +7.0 ps | +4.3 ps | P3 sign-off; T3 sign-off slack check |
 | Hit latency | at most 23 cycles | 19 at the partition port | 21 | `workload` run |
 | Samples per lane and cycle on hits | at least 100% | 100% | 100% | `workload` run |
 | Clock insertion, port to every flop and macro | at most 600 ps | 179 ps mean at SS | 267 to 274 ps to the partition pins, about 460 ps to the partition flops (flow estimate) | P3 sign-off; T2 |
@@ -31,7 +31,7 @@ power figures rest on the macro's typical-only model and are estimates.
 | Partition utilization | 53% | 52.9% of the core less macros | | P3 |
 | Channels between partitions | at most 10 um | | 9.94 um | T2 |
 | Outline | about 2:1 | 139.5 x 127.4 um | 608.3 x 319.4 um, 1.90:1 | T2 |
-| Static IR drop | 1.0% (partition), 2.0% (top) | 0.19% | see status | P3 sign-off |
+| Static IR drop | 1.0% (partition), 2.0% (top) | 0.19% | 1.04% (VSS), 0.86% (VDD) | P3 sign-off; T2 sign-off |
 | Routing layers | M1 to M6 (partition), M7 (top) | M2 to M6 | M2 to M7 | P3, T2 |
 | Cells | 52,000 (partition), 24,000 (top), synthesis at most 1.5 times | 40,009 | 31,045 | P3, T1 |
 | Withdrawn 256x128 shape | absent | absent; an instance stops the build | absent | flow bad-input cases |
@@ -41,7 +41,11 @@ power figures rest on the macro's typical-only model and are estimates.
 
 The partition is signed off: its whole sign-off run ends in SIGNOFF PASS (run P3, record
 `runs/06_partition_signoff.rst`). The top is routed with no routing violations, but it is not signed off:
-TOP_STATUS
+its first whole sign-off run (`runs/08_top_signoff_and_eco.rst`) passed every check but `slack`, `rtl`
+and those listed in `signoff/pending`. The hold misses at FF (-6.3 ps on 44 command inputs) were then
+repaired by ECO on the routed database, after which sign-off's `slack`, `routing` and `placement` checks
+pass (hold +4.3 ps, setup +30.9 ps). The `rtl` check still fails on 4,484 registers fed by partition
+outputs, with its cause not yet found, and the whole run has not been repeated on the post-ECO layout.
 
 RTL freeze is declared at commit 17f16cc. Later RTL changes need a reason from a report, a review or a
 failing test.

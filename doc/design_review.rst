@@ -95,7 +95,8 @@ are the testbench runs (``+test=NAME``) of the top bench ``bevel_mc_tb`` unless 
      - Skew split 30, 20 and 20 ps, keeping 30 ps for variation. Top registers clock from the H-tree level
        of the partition pins. Insertion budget 550 ps nominal at SS.
      - Flat timing run across both levels reporting insertion and skew to every flop and macro clock pin at
-       every corner, with and without derates.
+       every corner, with and without derates. Not yet written; each level is measured alone (partition
+       179 ps mean insertion and 21.7 ps skew in sign-off; top 267 to 274 ps to the partition pins).
    * - 11
      - Output port budgets against insertion. Counted from an ideal edge at the clock port, the AXI outputs
        had 434 ps for a register clocked at 485 ps or later.
@@ -108,7 +109,8 @@ are the testbench runs (``+test=NAME``) of the top bench ``bevel_mc_tb`` unless 
      - medium
      - None. The addition never counts less than the specified load; the pessimism is recorded with the IR
        figures.
-     - IR run at both levels, with the power of each macro instance in the run record.
+     - IR run at both levels: 0.19% in the partition and 1.04% at the top (sign-off runs P3 and T2); the
+       power of each macro instance is in the power check's instance table.
 
 Later changes
 -------------

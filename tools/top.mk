@@ -67,19 +67,78 @@ $(TOP_ROUTED): $(call content,flow/bevel_mc/route.tcl $(TOP_TIMING_INPUTS)) $(TO
 
 $(TOP_FINAL) $(TOP_FINAL_DEF) &: $(call content,flow/bevel_mc/final.tcl $(TOP_TIMING_INPUTS)) $(TOP_ROUTED)
 	$(call top_layout,final)
+	rm -rf $(TOP_PRE_ECO) && mkdir -p $(TOP_PRE_ECO)
+	cp $(addprefix $(TOP_BUILD)/,$(filter-out final.gds,$(TOP_ECO_FILES))) $(TOP_PRE_ECO)/
 
 top-route: $(TOP_ROUTED)
 top-final: $(TOP_FINAL_DEF)
 .PHONY: top-route top-final
 
 # Hold ECO on the routed top
-# The ECO rewrites the final files in place, so it runs only when asked, and it never remakes the stages
-# before it. The first call saves the pre-ECO files with sign-off's parasitics of them (SS, TT and FF.spef),
-# and every call starts from that copy, so that a second call repeats the first rather than stacking on it. The GDS is then merged from the new DEF, with
-# the DEF held as new and the stages behind it left alone.
-top-eco:
-	test -f $(TOP_PRE_ECO)/final.odb || { mkdir -p $(TOP_PRE_ECO) && \
-	    cp $(addprefix $(TOP_BUILD)/,$(TOP_ECO_FILES)) $(TOP_ECO_PARASITICS)/*.spef $(TOP_PRE_ECO)/; }
+# The final stage leaves a copy of its files in pre_eco, and the ECO always starts from that copy, so that a
+# second call repeats the first rather than stacking on it. Sign-off's parasitics of the pre-ECO layout are
+# taken once for each final stage, while the final files are still the pre-ECO ones. The ECO rewrites the
+# final files in place, and the GDS is then merged from the new DEF, with the DEF held as new and the
+# stages behind it left alone.
+$(TOP_ECO_DONE): $(call content,flow/bevel_mc/eco.tcl) $(TOP_PRE_ECO)/final.odb
+	test $(TOP_PRE_ECO)/SS.spef -nt $(TOP_PRE_ECO)/final.odb || { \
+	    cmp -s $(TOP_PRE_ECO)/final.def $(TOP_FINAL_DEF) || { echo "eco: final.def is not the pre-ECO copy"; exit 1; }; \
+	    signoff run signoff/bevel_mc.toml -j $(TOP_THREADS) --only slack --out $(TOP_BUILD)/so_pre_eco; \
+	    cp $(addprefix $(TOP_BUILD)/so_pre_eco/parasitics/,SS.spef TT.spef FF.spef) $(TOP_PRE_ECO)/; }
 	ECO_SOURCE_DB=$(TOP_PRE_ECO)/final.odb ECO_PARASITICS=$(TOP_PRE_ECO) ECO_REPAIR_OPTIONS=-skip_cell_moves $(call top_layout,eco)
 	$(MAKE) -o $(TOP_FINAL_DEF) -W $(TOP_FINAL_DEF) -o $(TOP_PIPE_GDS) $(TOP_GDS)
+	touch $@
+
+$(TOP_PRE_ECO)/final.odb: | $(TOP_FINAL)
+
+top-eco: $(TOP_ECO_DONE)
 .PHONY: top-eco
+
+# Equivalence of the top's netlists with the RTL
+# The partitions stay black boxes on both sides and are compared at their pins. Both clocks are listed, so
+# the checker's control rule is off and crossings rest on sign-off's own check. The scan outputs leave both
+# sides, and scan_en and test_mode are held at 0.
+
+TOP_EQUIVALENCE = $(realpath $(TOP_BUILD))/equivalence
+
+top_equivalence_job = \
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/$(1).v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'bevel_mc'" \
+	  "verilog_design2_top: 'bevel_mc'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(TOP_SLOW_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "reset: {rst_n: 0, hresetn: 0}" \
+	  "reset_cycles: 4" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'hclk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "clock_gates: as_enables" \
+	  "hints: ['in/hints']" \
+	  "budget_wall_s: 2400" \
+	  "threads: $(TOP_THREADS)" \
+	  "report_json: $(1).json" \
+	  "log_file: $(1).log" > $(TOP_EQUIVALENCE)/$(1).yaml
+
+# The stages of synthesis that guide the search name the partition without its ports, so each gets the
+# black box's port list from the reference.
+$(TOP_EQUIVALENCE)/in/reference.v: $(TOP_SYNTH)
+	mkdir -p $(TOP_EQUIVALENCE)/in
+	$(SYNTHESIS) ref --top bevel_mc --blackbox mc_pipe $(foreach lib,$(TOP_SLOW_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(TOP_EQUIVALENCE)/in/reference.findings \
+	    -o $@ $(TOP_RTL)
+	rm -rf $(TOP_EQUIVALENCE)/in/hints
+	cp -r $(TOP_BUILD)/stages $(TOP_EQUIVALENCE)/in/hints
+	for stage in $(TOP_EQUIVALENCE)/in/hints/*.v; do \
+	    grep -q '^ *mc_pipe ' $$stage && cat $@.boxes >> $$stage || true; done
+
+# Prove a netlist: synth (synthesis) or final (routed, after the ECO)
+top-equivalence-%: $(TOP_EQUIVALENCE)/in/reference.v $(TOP_BUILD)/%.v
+	perl -0777 -pe 's/^(module\s+bevel_mc\s*\([^;]*?)(?:\s*\bscan_out\b\s*,|,\s*\bscan_out\b(?=\s*\)))/$$1/ms; \
+	    s/^(\s*)output(\s+\[36:0\]\s+scan_out\s*;)/$$1wire$$2/m' $(TOP_BUILD)/$*.v > $(TOP_EQUIVALENCE)/in/$*.v
+	$(call top_equivalence_job,$*)
+	cd $(TOP_EQUIVALENCE) && $(EQUIVALENCE) --config $*.yaml

@@ -80,7 +80,9 @@
       "+test=large +seed=7",
       "+test=edges +seed=8",
       "+test=registers +seed=9",
-      "+test=vectors +seed=10"
+      "+test=vectors +seed=10",
+      "+test=length_reuse,picture_edge,read_errors +seed=11",
+      "+test=sizes,alignments +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -143,3 +143,74 @@ The review also worked through the following and found that they close: the lock
 slot, the SRAM read path (about 550 ps to spare), the die outline ratio of 2.06, and the hit latency of 21 or
 22 edges. The partition area at 53% and the routing at the west end of the spine are tight but were not shown
 to fail, and the first placement measures both.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases. Each was turned into a test of the
+design as built, and the table gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Stale coded lengths after a DPB slot is reused. The plan invalidates tags on ``cmd_newpic`` but says
+       nothing of the length cache, which lives in the fill unit, so a block of the new picture would be
+       fetched with the old picture's length. A disable, a new length-map base and an enable do the same.
+     - high
+     - Already in the design: a new picture and a disable invalidate the length cache with the tags, and
+       length beats requested before the invalidation are dropped on arrival.
+     - ``length_reuse``: slot reuse by ``cmd_newpic`` and by disable and enable, with every block's length
+       changed, and ``ARLEN`` checked against the new length.
+   * - 15
+     - Compressed blocks below the picture. At 1920 x 1080 the last chroma cache block covers rows 536 to 543,
+       so two of its four 16 x 4 blocks lie outside the 540-row plane, and their lengths would be read past
+       the end of the length map.
+     - high
+     - Already in the design: 16 x 4 blocks wholly outside the picture are not fetched, and clamped
+       coordinates never read them.
+     - ``picture_edge``: 1920 x 1080 at the bottom edge of both planes, with the memory model failing any read
+       outside the picture's blocks and length-map rows.
+   * - 16
+     - A reset of one domain replaying a register write. With a toggle handshake, a reset that clears the
+       request toggle while the acknowledge is 1 looks like a new request to the core. In the design, either
+       reset alone was safe, but ``rst_n`` and ``hresetn`` asserted within a few nanoseconds of each other
+       let the bus side clear its toggle after the core had left reset, and the core executed the last write
+       again, or executed a request after it had been answered.
+     - high
+     - The core follows the request toggle without executing while it is down, and the bus side clears the
+       toggle only while the core reports itself down. The core leaves that state by a four-phase exchange
+       with the bus side, and ``hresetn`` no longer touches the crossing.
+     - ``handshake-bench``: the crossing alone, over 200 seeds of random clock ratios and phases and resets
+       of either domain in every overlap, with a scoreboard of every execution and answer; a planted fault
+       must fail it.
+   * - 17
+     - An AXI error on a length read. A map beat returned with an error and zero data gives lengths of 0, so
+       a burst of ``ARLEN`` 255 could overflow the fill buffer, and random data could ask for 15 beats across
+       a 4 KB boundary. Error data in a block could leave the decompressor waiting for bits.
+     - high
+     - Already in the design: a length nibble outside 1 to 5 is read as 5 beats, which always lies inside the
+       block's 128-byte slot, and the decompressor starts only on a whole burst and takes a fixed eight cycles.
+       The specification now states what error data gives.
+     - ``read_errors``: errors on map beats with zero, all-ones and random data and on data beats, with every
+       burst's legality, the beat count of every command, ``FILL_ERR`` and later recovery checked.
+   * - 18
+     - A 64-sample block in a 4-bit size field. 64 / 4 needs five bits, so parser and pipe could read the
+       field differently.
+     - medium
+     - Already in the interface: ``cmd_w`` and ``cmd_h`` hold the size / 4 - 1.
+     - ``sizes``: 18 sizes from 4 x 4 to 64 x 64, beats counted and compared with the model.
+   * - 19
+     - Hit latency when every window row spans two lines of one bank. At 14 of 16 horizontal alignments an
+       8-sample strip needs two reads a row, which the plan's latency budget left out.
+     - medium
+     - None needed. The measured hit latency is 21 cycles at every alignment, against the limit of 23, so
+       two cycles remain.
+     - ``alignments``: hit latency at all 16 values of the window's column modulo 16, with fractional
+       vectors.

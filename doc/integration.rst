@@ -8,7 +8,9 @@ hardened partition ``mc_pipe``. You integrate the top as one macro, with the vie
 Clocks
 ------
 
-``clk`` and ``hclk`` are asynchronous to each other. ``clk`` must come from the same clock root as the
+``clk`` and ``hclk`` are asynchronous to each other, and ``hclk`` must run at no less than a fifteenth of
+``clk`` (73 MHz at 1.1 GHz), because the register crossing's recovery from a core reset is timed in ``clk``
+cycles. ``clk`` must come from the same clock root as the
 parser, the reconstruction and the memory fabric's AXI4 port, balanced so that their registers see the same
 mean arrival as Bevel-MC's own registers. The port budgets of the constraints count from that mean arrival.
 If your clock tree cannot balance to it, the budgets below shrink by the difference.
@@ -46,7 +48,9 @@ serves Bevel-MC's read master must therefore be reset together with ``rst_n``. B
 when ``rst_n`` asserts are dropped on both sides.
 
 After ``hresetn`` alone, the streams keep running on their configuration, and the first AHB-Lite transfer in
-the first cycle after the reset ends is served normally.
+the first cycle after the reset ends is served normally. After ``rst_n``, wait about 100 ns before the first
+register access, or retry an access that gets an ERROR response: the register port answers ERROR until the
+crossing has recovered, eight ``hclk`` and 72 ``clk`` cycles after the reset ends.
 
 Memory fabric
 -------------
@@ -56,7 +60,9 @@ boundary. ``ARID`` is the pipe number, and each ID's data must return in order. 
 the core is out of reset, so the read data channel never waits. The fill buffers are sized for a round trip
 of 200 core cycles from ``ARVALID`` to the last beat. A longer round trip lowers the miss bandwidth of each
 pipe but does not stop it. An error response (``RRESP[1]`` set) is passed to the pipe, which uses the data
-as returned and sets the stream's sticky ``FILL_ERR`` status bit.
+as returned and sets the stream's sticky ``FILL_ERR`` status bit. Samples that depend on such data are
+undefined until, at the latest, the next picture or disable, but the stream never stops and every burst
+stays legal.
 
 Programming a stream
 --------------------

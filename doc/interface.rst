@@ -328,8 +328,8 @@ Where requests meet
    * - An AHB-Lite access while the core domain is in reset
      - ERROR response, and a write is dropped. The bus side learns of the core reset through a
        synchronizer, so an access that starts within three ``hclk`` cycles of ``rst_n`` asserting can
-       still complete with OKAY, and one within three cycles of the core leaving reset can still get
-       ERROR.
+       still complete with OKAY, and one that starts up to eight ``hclk`` and 72 ``clk`` cycles after the
+       core leaves reset can still get ERROR.
    * - ``rst_n`` alone
      - Every pipe, the arbiter and the AXI4 master are reset. Accepted commands and outstanding bursts are
        dropped, and the register values return to 0. The AHB-Lite port stays usable but answers ERROR until

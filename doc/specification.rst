@@ -101,7 +101,9 @@ exists, otherwise the next eligible block after the last victim. So the first 32
 new picture all stay in the cache.
 
 A command with ``cmd_newpic`` waits until every fill of the pipe has landed and then invalidates every tag
-and the length cache, because a DPB slot may hold a new picture.
+and the length cache, because a DPB slot may hold a new picture. A disable does the same once the pipe is
+idle, so a stream can be given a new DPB base or length map while it is disabled. Length beats requested
+before an invalidation are dropped when they arrive.
 
 Misses and fills
 ~~~~~~~~~~~~~~~~
@@ -117,7 +119,15 @@ room. So the shared read channel never waits for a pipe. The buffer holds 24 bea
 of the 200-cycle round trip stated in the integration notes on one shared read channel (200 / 8 = 25 beats,
 rounded down to a multiple of 8).
 
-The decompressor takes the bursts in arrival order and writes four lines per compressed block. A
+A length nibble outside 1 to 5 is read as 5 beats, which never leaves the block's 128-byte slot. A beat
+returned with an error response (``RRESP[1]`` set) is used as it is and sets the stream's sticky
+``FILL_ERR`` bit. The samples of a block decoded from such a beat, or fetched with lengths from such a map
+beat, are then undefined until the cache block or the length cache entry is replaced or invalidated. No
+error can produce an illegal burst or stop a stream, and every command still returns exactly its beats.
+
+The decompressor takes the bursts in arrival order and writes four lines per compressed block. It starts
+on a burst only when all its beats are in the fill buffer, and takes eight cycles a block whatever the bits
+hold. A
 length-map beat goes straight into the length cache and needs no buffer room. A data miss waits while a
 length read is outstanding, so a length beat always returns after every data burst issued before it. At
 most 16 data bursts and two length reads are outstanding in a pipe.
@@ -178,6 +188,18 @@ its reset asserts. In ``test_mode`` the synchronizer is bypassed.
 
 ``rst_n`` alone resets the whole core domain, including the AXI master and every pipe. ``hresetn`` alone
 resets only the AHB-Lite side, and the streams keep running on their configuration.
+
+A register access crosses from ``hclk`` to ``clk`` as a request toggle, and returns as an acknowledge
+toggle, each through a two-stage synchronizer. The request word is held on the bus side until the
+acknowledge returns, and has no reset. No reset, of either domain or of both in any order, can make the
+core execute a request twice or execute one that the bus side did not start. While the core is in reset it
+follows the request toggle without executing anything and answers each request with an error. It reports
+itself down to the bus side, which then clears its toggle, and after its release it keeps following until
+the bus side has closed the clear and kept it closed for 64 ``clk`` cycles. A reset that comes just after
+a release can make the bus side close and open its clear once more in answer to the earlier flag, and the
+quiet time outlasts that answer as long as ``hclk`` runs at no less than a fifteenth of ``clk``.
+``hresetn`` never changes the toggle or the request word. An access that starts in the first eight
+``hclk`` cycles and 72 ``clk`` cycles after the core leaves reset gets an ERROR response.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~

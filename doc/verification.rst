@@ -82,6 +82,31 @@ and returns data up to 200 cycles late. It resets with ``rst_n``.
        across a core reset.
    * - ``vectors``
      - The SystemVerilog reference against the Python model's vector files, then the model's commands.
+   * - ``length_reuse``
+     - DPB slot 2 of pictures eight rows tall, whose three map beats all fit in the length cache, takes a
+       picture in which every block has another coded length three times: announced by ``cmd_newpic``,
+       after a disable with the length map moved up one page, and after a disable with the map in place.
+       The last two enable again without ``cmd_newpic``. Every block is fetched again with ``ARLEN`` + 1
+       equal to its new length, and every map beat is read again. Runs in one simulation with
+       ``picture_edge`` and ``read_errors``, each after a core reset.
+   * - ``picture_edge``
+     - 1920 x 1080 pictures, whose last chroma cache block reaches two block rows below the picture, with
+       commands at the bottom edge in three column bands whose windows reach past the edge or lie wholly
+       below it. The memory model fails any read of a block or map beat outside the picture.
+   * - ``read_errors``
+     - SLVERR and DECERR on length map beats that carry zeros, ones or random data, and on block beats that
+       carry random data. Every burst has 1 to 5 beats inside its block's slot, every command ends with its
+       exact beat count before a time-out, ``FILL_ERR`` is set on exactly the streams that took errors, and
+       after a new picture or a disable the samples are exact again. Samples decoded from error data are
+       not compared, because the specification leaves them open.
+   * - ``sizes``
+     - 64 x 64, 4 x 4 and 16 other sizes from 4 to 64 samples a side, with misses, each command's beats
+       counted against *W* x *H* / 4 luma and *W* x *H* / 8 chroma. Runs in one simulation with
+       ``alignments``, after a core reset.
+   * - ``alignments``
+     - Hit latency of idle pipes with every block cached, at each of the 16 values of xInt mod 16, with
+       fractional vectors in both directions. Prints the range at each alignment and
+       ``FIGURE hit_latency_alignment_max``, and fails above 23 cycles.
 
 The partition testbench (``mc_pipe_tb``) acts as the top. It sends commands and receives predictions and
 misses by the link rule of the interface document, and has the runs ``workload``, ``misses``,
@@ -92,6 +117,17 @@ phase with no read latency, so a length beat lands in the cycle of the next leng
 
 Each unit also has a testbench of its own in ``tb/unit``. Those are the RTL's own tests, and no sign-off
 figure rests on them.
+
+The register crossing has a testbench of its own, ``mc_handshake_tb``, because its faults need clock ratios,
+phases and reset overlaps that the top testbench does not reach. Each seed draws the two clock periods and
+phases (``clk`` faster, slower or about equal to ``hclk``) and runs 300 reset scenarios: either reset alone
+from under one clock period to 40, both overlapping in every order of assertion and release, a short core
+reset inside a fabric reset, and both at once, each after an odd or even number of requests or with one in
+flight. Its scoreboard fails a request executed twice, an execution with a word that no request carried, an
+OKAY without an execution, a response that is not the core's, an ERROR with no core reset within eight
+``hclk`` and 72 ``clk`` cycles, and a ``busy`` that does not clear. ``make handshake-bench`` runs 200
+seeds, and ``make handshake-bench-fault`` plants a fault (no quiet time after the bus side closes its
+clear) that some seed must catch. Both run in CI. On the crossing before its fix, every seed failed.
 
 What is not checked
 -------------------
@@ -104,6 +140,12 @@ What is not checked
   request landing with the first map beat, and a write enable of the fill buffer held on).
 
 * ``ARCACHE`` and ``ARPROT``, which have no specified value, and ``scan_out`` at the RTL level.
+* The samples of blocks decoded from beats returned with an error, which the specification leaves
+  undefined.
+* In the crossing testbench, synchronizers are ideal flops (a late resolution is never injected), the
+  bus side is a model of the AHB-Lite slave rather than the slave itself, and clocks have no jitter. A
+  quiet time of 8 cycles in place of 64 also passed its 400 seeds, so the size of the quiet time rests on
+  the reasoning in the specification, not on a test.
 * The round-robin order of the miss arbiter, which the ports do not show; the top's unit testbench checks
   it.
 * An AHB-Lite write to ``STATUS`` in the same cycle as an error beat.

@@ -32,8 +32,8 @@ sdc = ["constraints/bevel_mc/shift.sdc"]
 # Register access handshake between hclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_handshake.request_toggle", "u_handshake.acknowledge_toggle", "u_handshake.core_running"]
-reason = "request and acknowledge toggles of a register access and the core's out-of-reset flag, each into a two-stage synchronizer"
+from = ["u_handshake.request_toggle", "u_handshake.acknowledge_toggle", "u_handshake.down", "u_handshake.clear_open", "u_handshake.follow"]
+reason = "request and acknowledge toggles of a register access, the core's down flag and the bus's clear answer of their reset exchange, and the core's flag that it follows without executing, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -81,7 +81,7 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Crossings between clk and hclk
 # Keep the functional mode's bound on every path between the clocks and drop their hold checks, because no chain
-# mixes the clocks and the only paths between them are the handshake toggles and the words held behind them.
+# mixes the clocks and the only paths between them are the handshake toggles and flags and the words held behind them.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

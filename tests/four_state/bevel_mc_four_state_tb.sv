@@ -6,7 +6,9 @@ module bevel_mc_four_state_tb;
 
     localparam int STREAMS = 8;
     localparam int RESET_CYCLES = 12;
-    localparam int IDLE_CYCLES = 40;
+    // The register port answers ERROR until the crossing has recovered from the core reset, eight hclk and
+    // 72 clk cycles by the integration notes
+    localparam int IDLE_CYCLES = 120;
     localparam int TRAFFIC_CYCLES = 8000;
     localparam int READ_LATENCY = 30;
     localparam int COMMANDS = 2;

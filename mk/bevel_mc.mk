@@ -2,7 +2,7 @@
 
 # Variables here are recursive, because this file is read before the partition's settings.
 TOP_BUILD = build/bevel_mc
-TOP_THREADS = 4
+TOP_THREADS = 8
 
 # Top sources: every RTL file but the partition's inner units, whose ports the top never sees
 TOP_RTL = $(filter-out $(filter-out rtl/mc_pipe.sv,$(PIPE_RTL)),$(wildcard rtl/*.sv))
@@ -39,10 +39,10 @@ TOP_FINAL = $(TOP_BUILD)/final.odb
 TOP_FINAL_DEF = $(TOP_BUILD)/final.def
 TOP_GDS = $(TOP_BUILD)/final.gds
 
-# Hold ECO on the routed top, from the files that sign-off read and its parasitics of them
+# Hold ECO on the routed top, from a copy of the final stage's files and sign-off's parasitics of them
 TOP_PRE_ECO = $(TOP_BUILD)/pre_eco
 TOP_ECO_FILES = final.odb final.def final.v final.spef final.gds
-TOP_ECO_PARASITICS = build/signoff/bevel_mc/parasitics
+TOP_ECO_DONE = $(TOP_BUILD)/eco.done
 
 # Files that every timed stage after the tree reads
 TOP_TIMING_INPUTS = flow/bevel_mc/scenes.tcl flow/bevel_mc/budget_table.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BUDGET_SDC)

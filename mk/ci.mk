@@ -11,6 +11,9 @@ ci: tools-present
 	python3 -m pytest -q model/tests
 	@echo "ci: partition function checks"
 	signoff run signoff/mc_pipe.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mc_pipe_function
+	@echo "ci: register crossing under resets of either domain, and its planted fault"
+	$(MAKE) handshake-bench
+	$(MAKE) handshake-bench-fault
 	@echo "ci: top function checks"
 	signoff run signoff/bevel_mc.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bevel_mc_function
 	@echo "ci: partition flow through global placement"
@@ -27,11 +30,13 @@ ci: tools-present
 	$(MAKE) pipe-views $(CI_VIEWS)
 	$(MAKE) top-synth $(CI_VIEWS)
 	signoff run signoff/bevel_mc.toml -j $(CI_CORES) --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/bevel_mc_early
+	@echo "ci: equivalence of the synthesized top with the RTL, partitions as black boxes"
+	$(MAKE) top-equivalence-synth $(CI_VIEWS)
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check-floorplan-pipe
 	@echo "ci: flow refusals on bad inputs"
 	$(MAKE) pipe-flow-faults
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 16 passed, 0 failed"
 .PHONY: ci
 
 # Floorplan and scan targets of the placed partition

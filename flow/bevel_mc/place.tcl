@@ -27,7 +27,9 @@ source [file dirname [info script]]/regions.tcl
 # Thin out the cells where the routes turn into the spine
 # The AXI read data comes down the centre channel and turns along the spine, and the streams' wires leave the
 # west band at its corners with the spine. Partial blockages hold global placement to a low density there, so
-# that the cell pins leave the lower layers free for those turns.
+# that the cell pins leave the lower layers free for those turns. The spine's own logic packs around the channel
+# mouth, where the first routed top overflowed on about 30 horizontal edges over the whole spine height just east
+# of the channel, so a third blockage spreads that cluster along the spine.
 set columns [lsort -unique -real [lmap inst $pipes {expr {[[$inst getBBox] xMin] / double($dbu)}}]]
 set channel_east [lindex $columns 2]
 set channel_west [expr {[lindex $columns 1] + [[[lindex $pipes 0] getMaster] getWidth] / double($dbu)}]
@@ -35,6 +37,8 @@ set spine_south [expr {$spine_low / double($dbu)}]
 set spine_north [expr {$spine_high / double($dbu)}]
 create_blockage -region [list $channel_west [expr {$spine_north - 26.0}] [expr {$channel_east + 10.0}] $spine_north] \
     -max_density 40
+create_blockage -region [list [expr {$channel_west - 30.0}] $spine_south [expr {$channel_east + 50.0}] $spine_north] \
+    -max_density 50
 create_blockage -region [list $band_west [expr {$spine_north - 6.0}] $band_east [expr {$spine_north + 4.0}]] \
     -max_density 50
 create_blockage -region [list $band_west [expr {$spine_south - 4.0}] $band_east [expr {$spine_south + 6.0}]] \

@@ -24,5 +24,6 @@ include $(sort $(wildcard tools/*.mk))
 help:
 	@echo "make ci        checks that CI runs on every landing"
 	@echo "make model     protocol models (outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the own checks"
+	@echo "make flat-timing   both levels timed flat at every corner (after sign-off)"
 .PHONY: help

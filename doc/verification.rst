@@ -129,6 +129,40 @@ OKAY without an execution, a response that is not the core's, an ERROR with no c
 seeds, and ``make handshake-bench-fault`` plants a fault (no quiet time after the bus side closes its
 clear) that some seed must catch. Both run in CI. On the crossing before its fix, every seed failed.
 
+Flat timing
+-----------
+
+Each level is signed off on its own. The top's sign-off reads the partition as a timing view, so it sees neither
+the paths inside a pipe nor the clock arrival at the pipe's flops and macros. ``make flat-timing`` times both levels
+together in OpenSTA (``sta``), with one session for each sign-off corner (SS, TT, FF). The three sessions run side by
+side with one thread each.
+
+Each session reads the ASAP7 LVT and SLVT Liberty of its corner (``pipe_libs`` in ``mk/mc_pipe.mk``) and
+``fakeram_256x64.lib``. It then reads the final netlists that sign-off writes for both levels and links the top with
+the partition's netlist, so no timing view is involved. The top's parasitics come from ``CORNER.spef`` and each copy's
+from the partition's ``CORNER.spef``, read with ``read_spef -path u_pipeN``. The inputs are set by
+``FLAT_TOP_NETLIST``, ``FLAT_TOP_PARASITICS``, ``FLAT_PIPE_NETLIST`` and ``FLAT_PIPE_PARASITICS``, which default to
+``build/signoff/LEVEL/``.
+
+The constraints are ``flow/flat/func.sdc``. It sets the same clocks, port budgets, derates and exceptions as the top's
+functional SDC, with one change. The top's sign-off counts port budgets from the mean clock arrival at the top's own
+registers. In a flat design the partitions' registers would shift that mean, so the flat SDC chooses its reference
+register among the top's registers alone. At every corner this is the same register that sign-off picks. The 10% derate on the
+typical-only macro is added, as sign-off applies it. Each session first times with the derates and then again
+without them. Clock uncertainty (25 ps setup, 8 ps hold) applies in both runs.
+
+Paths are grouped by where they start and end: inside one partition copy, inside the top, or across the boundary.
+The clock figures are the arrival of the rising edge at every flop and macro clock pin, counted from the ``clk`` or
+``hclk`` port. The port's outside driver (``BUFx4``) is included, as in sign-off. The spread is the latest late
+arrival less the earliest early arrival. The insertion limit (600 ps) and the skew limit (100 ps) are those of the
+Bevel-MC specification, section Clock tree budget. They apply to ``clk``. ``hclk`` is reported without a limit.
+
+The run fails when a limit is missed, a slack is negative, a file is missing, the link leaves a cell unresolved, a
+driver with loads has no parasitics, an instance count differs from 8 copies of 4 macros, a flop goes unclocked,
+or a report section is missing or cannot be parsed. Each corner's report is ``build/flat/CORNER/report.txt``.
+The table of all corners is ``build/flat/summary.txt``. ``make flat-timing-fault`` runs five bad inputs, and each
+one must fail with its own message.
+
 What is not checked
 -------------------
 

@@ -90,7 +90,7 @@ four-state-top: $(call content,$(CELL_MODEL_SCRIPTS) tests/four_state/bevel_mc_f
 
 SLVT_PIPE_DEF ?= $(CHECKS_PIPE_BUILD)/final.def
 SLVT_PIPE_LEF = $(CHECKS_PIPE_BUILD)/views/mc_pipe.lef
-SLVT_TOP_DEF ?= $(TOP_PLACED_DEF)
+SLVT_TOP_DEF ?= $(TOP_FINAL_DEF)
 SLVT_LEFS = $(addprefix --lef ,$(PIPE_CELL_LEFS) $(ASAP7)/lef/fakeram_256x64.lef)
 
 slvt-pipe: $(call content,tests/check_slvt.py) $(SLVT_PIPE_DEF)

@@ -57,6 +57,15 @@ from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the raw resets drive the registers directly in scan"
 
+# Registers behind the partitions' outputs
+# The rtl check reads each partition as a black box and cannot follow its outputs, so it reported every
+# register that they feed as different, and the arbiter's and address unit's registers behind those as
+# unmatched. The top's equivalence job (make top-equivalence-synth) proves the synthesized top equal to the
+# RTL with the partitions compared at their pins, and equiv proves the final netlist equal to it.
+[[retimed]]
+registers = ["g_stream*.u_pred_slice.*", "u_miss_arbiter.*", "u_address.*", "u_axi_read.*", "grant_pipe*"]
+reason = "fed by the hardened partitions' outputs, which the rtl check cannot follow; proved by the top's own equivalence job with the partitions as black boxes"
+
 # Scan chains stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }

@@ -41,12 +41,18 @@ for gds in os.environ["CELL_GDS"].split():
     drawn |= {cell.name for cell in library.each_cell()}
     layout.read(gds, cell_options)
 
-# Refuse cells left without a layout
+# Refuse cells left without a layout, and empty the macro that ships without one
+# The macro's LEF pins, drawn on the pin datatype, put a signal pin 24 nm from the end of a supply pin on M4,
+# which the deck reads as an M4 spacing fault inside the macro. The platform's own GDS step leaves such a
+# macro empty too, and sign-off takes it as a black box at its LEF pins.
 allowed = os.environ.get("ABSTRACT_ONLY", "").split()
 missing = sorted(name for name in abstracts - drawn if not any(name.startswith(prefix) for prefix in allowed))
 if missing:
     sys.exit(f"cells without a layout: {', '.join(missing[:10])}")
-print(f"Kept as abstracts: {', '.join(sorted(abstracts - drawn)) or 'none'}")
+emptied = sorted(abstracts - drawn)
+for name in emptied:
+    layout.cell(name).clear()
+print(f"Left empty: {', '.join(emptied) or 'none'}")
 
 # Drop the library cells that the design does not use
 for cell in list(layout.each_cell()):

@@ -94,9 +94,10 @@ are the testbench runs (``+test=NAME``) of the top bench ``bevel_mc_tb`` unless 
      - medium
      - Skew split 30, 20 and 20 ps, keeping 30 ps for variation. Top registers clock from the H-tree level
        of the partition pins. Insertion budget 550 ps nominal at SS.
-     - Flat timing run across both levels reporting insertion and skew to every flop and macro clock pin at
-       every corner, with and without derates. Not yet written; each level is measured alone (partition
-       179 ps mean insertion and 21.7 ps skew in sign-off; top 267 to 274 ps to the partition pins).
+     - ``make flat-timing``: both levels timed flat with each copy's parasitics, with insertion and spread
+       to every flop and macro clock pin at every corner, with and without derates. On the signed top the
+       insertion is at most 459 ps, and the spread 62.0 ps at SS without derates but 102.6 ps with them,
+       2.6 ps over the budget (listed as open).
    * - 11
      - Output port budgets against insertion. Counted from an ideal edge at the clock port, the AXI outputs
        had 434 ps for a register clocked at 485 ps or later.

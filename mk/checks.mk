@@ -31,7 +31,7 @@ SCAN_SHIFT_PIPE = $(CHECKS_BUILD)/scan_shift_pipe
 SCAN_SHIFT_PIPE_NETLIST ?= $(CHECKS_PIPE_BUILD)/10_route.v
 SCAN_SHIFT_PIPE_CHAINS ?= $(CHECKS_PIPE_BUILD)/scan_chains.txt
 SCAN_SHIFT_TOP = $(CHECKS_BUILD)/scan_shift_top
-SCAN_SHIFT_TOP_NETLIST ?= $(TOP_BUILD)/place.v
+SCAN_SHIFT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 SCAN_SHIFT_TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.txt
 
 # scan_shift: build folder, netlist, top module, chain list, partition arguments

@@ -1,4 +1,20 @@
 name,figure,value
+bevel_mc,bench_hit_lane_pct,100
+bevel_mc,bench_hit_latency_alignment_max,21
+bevel_mc,bench_hit_latency_cycles,21
+bevel_mc,cell_area_um2,6872.28
+bevel_mc,core_area_um2,192352
+bevel_mc,die_area_um2,194283
+bevel_mc,excepted_endpoints,28508
+bevel_mc,exceptions,18
+bevel_mc,hold_slack_ns,0.008559
+bevel_mc,max_delays_ns,13.409
+bevel_mc,period_ns,0.909
+bevel_mc,power_mw,374.364
+bevel_mc,setup_slack_ns,0.008451
+bevel_mc,synth_cells,31238
+bevel_mc,timed_endpoints,36626
+bevel_mc,wire_length_um,828691
 mc_pipe,cell_area_um2,8383.92
 mc_pipe,core_area_um2,17481.1
 mc_pipe,die_area_um2,17782.5

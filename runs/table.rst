@@ -52,6 +52,17 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - 45,910
      - 8,384
      - partition signed off
+   * - P4
+     - ``mc_pipe``
+     - signed off again on the GDS with the SRAM macro left empty
+     - +31.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 45,910
+     - 8,384
+     - top rebuilt and signed off
    * - T1
      - ``bevel_mc``
      - global route on routed partition views (slices in the west band)
@@ -85,3 +96,36 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - -
      - 149,495 (die)
      - top sign-off and hold ECO
+   * - T4
+     - ``bevel_mc``
+     - new register crossing, spine blockage, detailed route, GDS
+     - +9.1 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 344
+     - 0
+     - 31,218 synthesized
+     - 149,456 (die)
+     - top rebuilt and signed off
+   * - T5
+     - ``bevel_mc``
+     - hold ECO, whole sign-off (drc failed inside the SRAM abstract), flat timing
+     - +8.5 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - -
+     - 154
+     - -
+     - 149,456 (die)
+     - top rebuilt and signed off
+   * - T6
+     - ``bevel_mc``
+     - whole sign-off on the GDS with the SRAM macro left empty: SIGNOFF PASS
+     - +8.5 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - -
+     - 0
+     - 47,789
+     - 149,456 (die)
+     - top rebuilt and signed off

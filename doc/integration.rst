@@ -10,7 +10,8 @@ Clocks
 
 ``clk`` runs at 1.1 GHz and ``hclk`` at 400 MHz in the functional mode. The two are asynchronous to each
 other. ``hclk`` must run at no less than a fifteenth of ``clk`` (73 MHz at 1.1 GHz), because the register
-crossing's recovery from a core reset is timed in ``clk`` cycles.
+crossing's recovery from a core reset is timed in ``clk`` cycles, and at no more than 400 MHz, because the
+register port's count of the core's down flag assumes more than two ``clk`` periods to an ``hclk`` period.
 
 ``clk`` must come from the same clock root as the parser, the reconstruction and the memory fabric's AXI4
 port. Their registers must see the same mean arrival as Bevel-MC's own top-level registers, which is 383 ps
@@ -105,9 +106,9 @@ bypassed.
    * - ``rst_n`` alone
      - Every pipe, the arbiter, the AXI4 master and the registers are reset, so every stream is disabled.
        ``cmd_ready``, ``pred_valid``, ``axi_arvalid`` and ``axi_rready`` are 0 from the moment ``rst_n``
-       asserts. Accepted commands and outstanding bursts are dropped. The AHB-Lite port stays up and
-       answers ERROR while the core is in reset and for up to eight ``hclk`` cycles and 72 ``clk`` cycles
-       after the core leaves reset.
+       asserts. Accepted commands and outstanding bursts are dropped. The AHB-Lite port stays up. It
+       answers a stream-register access with ERROR after 8 wait states while the core stays in reset, and
+       holds one that arrives after the release until the core is up.
    * - ``hresetn`` alone
      - Only the AHB-Lite port is reset. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` OKAY from the moment
        ``hresetn`` asserts. An access in progress is abandoned, and the core executes it once or not at
@@ -115,11 +116,22 @@ bypassed.
        reset ends is served normally.
    * - both
      - Each side behaves as when it is reset alone, whatever the order of assertion and release. The core
-       never executes a request twice, nor one that the bus side did not start. After both are released, the
-       port answers ERROR until the core's window above has passed.
+       never executes a request twice, nor one that the bus side did not start. A stream-register access
+       after both are released is held until the core is up.
 
-After ``rst_n``, wait 72 ``clk`` cycles and eight ``hclk`` cycles (about 100 ns at the nominal clocks)
-before the first register access, or retry an access that gets an ERROR response.
+``rst_n`` must stay low for at least nine ``hclk`` periods (22.5 ns at 400 MHz, 122.7 ns at a fifteenth of
+``clk``). The register port needs that time to see the reset as complete. After a shorter pulse, a
+stream-register access taken while the core settles can get ERROR, and one taken right after a pulse of
+less than 6 T\ :sub:`hclk` - 4 T\ :sub:`clk` always does.
+
+The first stream-register access after a core reset is held with OKAY wait states until the core is up,
+which takes up to 40 wait states at the nominal clocks (100 ns) and 18 at the slowest ``hclk`` (245 ns).
+That is more than the 16 wait states that AHB-Lite slaves usually keep to, so the fabric must not time out
+this slave in fewer than 40. It happens once after each core reset, and it replaces release 1.0's ERROR
+window, which software had to wait out or retry. While ``rst_n`` stays low, such an access gets ERROR after
+8 wait states, so a long core reset never stalls the bus. ``ID`` and unmapped addresses are answered at once
+in every state of the core. The bounds are derived in the specification, section Register access after a
+core reset.
 
 Memory fabric
 -------------
@@ -147,7 +159,8 @@ The registers are listed in the interface document, section Registers, and the m
 describe in the format document. After a core reset every stream is disabled, and ``STATUS.IDLE`` reads 1
 within a few cycles.
 
-1. Wait out the ERROR window after the core reset. Reading ``ID`` (0x42430108) shows that the port is up.
+1. Release ``rst_n`` after at least nine ``hclk`` periods. You can read ``ID`` (0x42430108) at any time,
+   and the first register write may follow at once, because the port holds it until the core is up.
 2. Write ``PIC_SIZE``, ``DPB_BASE``, ``SLOT_STRIDE``, ``CHROMA_OFFSET``, ``LENMAP_OFFSET`` and ``ROW_PAGES``,
    in any order.
 3. Set ``CTRL.ENABLE``, and ``cmd_ready`` rises.

@@ -178,10 +178,28 @@ are not used.
      - Response
    * - 32-bit access to a stream register, with the core up
      - OKAY, after wait states while the access crosses into the ``clk`` domain and back
-   * - 32-bit access to ``ID`` or to an unmapped address, with the core up
-     - OKAY without wait states
-   * - any other size, or any access while the core domain is in reset or within the window after it
+   * - 32-bit access to a stream register in the first ``hclk`` cycle after ``rst_n`` rises, after a low
+       time of at least nine ``hclk`` periods, or later while the core settles
+     - held with OKAY wait states until the core is up, then executed: OKAY, and a read returns the
+       register's value. At most 13 + floor(76 T\ :sub:`clk` / T\ :sub:`hclk`) wait states, 40 at the
+       nominal clocks and 18 at the slowest ``hclk``
+   * - 32-bit access to a stream register while ``rst_n`` is low and stays low
+     - ERROR after at most 8 OKAY wait states, and a write is dropped
+   * - held, and ``rst_n`` falls again for at least nine ``hclk`` periods before the request starts
+     - ERROR, and a write is dropped
+   * - 32-bit access to a stream register right after a ``rst_n`` pulse shorter than
+       6 T\ :sub:`hclk` - 4 T\ :sub:`clk`
+     - ERROR, and a write is dropped. A pulse between that and nine ``hclk`` periods gives ERROR or is
+       served
+   * - 32-bit access to ``ID`` or to an unmapped address
+     - OKAY without wait states, whatever the state of the core
+   * - any other size
      - ERROR in two cycles, and a write is dropped
+
+The bounds are derived in the specification, section Register access after a core reset. Every access is
+executed at most once, and only as the bus side started it. ``ahb_hwdata`` must stay stable through the
+wait states of a write, as AHB-Lite requires. Release 1.0 answered ERROR to every access taken while the
+core was in reset or in the window after it (see the release notes).
 
 Partition ports
 ---------------
@@ -404,8 +422,9 @@ Where requests meet
      - Outcome
    * - ``rst_n`` alone
      - Every pipe, the arbiter and the AXI4 master are reset. Accepted commands and outstanding bursts are
-       dropped, and the registers return to 0, so every stream is disabled. The AHB-Lite port stays usable
-       but answers ERROR until the core is out of reset and the window after it has passed.
+       dropped, and the registers return to 0, so every stream is disabled. The AHB-Lite port stays usable.
+       An access to a stream register is held until the core is up again, or answered with ERROR while the
+       core stays in reset (AHB-Lite port above).
    * - ``hresetn`` alone
      - Only the AHB-Lite side is reset. The streams keep running on their configuration. An access in
        progress is abandoned, and the core executes it once or not at all.
@@ -417,8 +436,10 @@ Where requests meet
        enabled, the command is accepted and served normally.
    * - An AHB-Lite access in the first cycle after ``hresetn`` is released
      - It is served normally.
-   * - An AHB-Lite access while the core domain is in reset
-     - ERROR response, and a write is dropped. The bus side learns of the core reset through a
-       synchronizer, so an access that starts within three ``hclk`` cycles of ``rst_n`` asserting can
-       complete with OKAY or ERROR. The reset then clears whatever it wrote. An access that starts up to
-       eight ``hclk`` and 72 ``clk`` cycles after the core leaves reset can still get ERROR.
+   * - An AHB-Lite access to a stream register while the core domain is in reset
+     - ERROR response after at most 8 wait states, and a write is dropped. The bus side learns of the core
+       reset through a synchronizer, so an access that starts within 4 T\ :sub:`hclk` + T\ :sub:`clk` of
+       ``rst_n`` asserting can complete with OKAY or ERROR. The reset then clears whatever it wrote.
+   * - An AHB-Lite access in the first ``hclk`` cycle after ``rst_n`` is released
+     - Held until the core is up and then served, when ``rst_n`` was low for at least nine ``hclk``
+       periods. ``ID`` and unmapped addresses are answered at once.

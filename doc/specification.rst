@@ -196,8 +196,8 @@ core execute a request twice or execute one that the bus side did not start. Whi
 follows the request toggle without executing anything and answers each request with an error. It reports
 itself down to the bus side, which then clears its toggle, and after its release it keeps following until
 the bus side has closed the clear and kept it closed for 64 ``clk`` cycles. ``hresetn`` never changes the
-toggle or the request word. An access that starts in the first eight ``hclk`` cycles and 72 ``clk`` cycles
-after the core leaves reset gets an ERROR response.
+toggle or the request word. How the port answers an access while the core is not up is described in
+Register access after a core reset below.
 
 The quiet time covers a second core reset that comes while the bus side is still answering the release
 from the first. The down flag can then be high for only two ``clk`` edges, and the core takes the clear that
@@ -228,6 +228,190 @@ sample, so the quiet time must be one cycle longer than the longest closed run.
 The design's 64 cycles are twice the minimum, and would still hold with ``hclk`` at a thirty-first of
 ``clk``. The crossing testbench reaches the closed run of 30 cycles and fails with a quiet time of 30 (see
 Verification, section Testbenches).
+
+Register access after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the register port serves an access that arrives while the core is settling after a reset,
+instead of answering ERROR. The bus side sees the core reset only through two flags that the crossing
+synchronizes into ``hclk``. ``core_up`` is low from the first ``clk`` edge of a core reset until the quiet
+time after the release has ended. The down flag is high from the first ``clk`` edge of the reset until the
+core takes the bus side's clear answer after the release, and its synchronized copy is brought out of the
+crossing as ``core_down``. Neither flag adds a synchronizer, and the toggles, the clear and the quiet time
+are those of release 1.0.
+
+The slave takes an access as in release 1.0 and then decides as follows.
+
+* An access of another size than 32 bits gets ERROR at once.
+* An access to ``ID`` or to an unmapped address is answered at once with OKAY, whatever the state of the
+  core, because it never crosses into the ``clk`` domain.
+* An access to a stream register with ``core_up`` high starts its request at once, as in release 1.0.
+* An access to a stream register with ``core_up`` low is held with OKAY wait states. It gets ERROR as soon
+  as the down flag has been high for 8 consecutive ``hclk`` samples while it is held, so a long core reset
+  never stalls the bus. Otherwise it starts its request when ``core_up`` rises, provided that the bus side
+  saw the down flag of the last core reset high for at least 8 consecutive samples. A reset that was seen
+  for fewer samples was shorter than the minimum below, and the held access gets ERROR instead.
+
+A request still starts only while ``core_up`` is high or right after it, so the hazards that the quiet
+time covers are unchanged, and no request is executed twice or without the bus side having started it.
+The decision needs 11 registers on ``hclk``: the last seven samples of the down flag, a flag that the last
+reset was seen for 8 samples, and a count of the down samples since the access was taken. They have no
+reset, because ``hresetn`` must not change what the bus side knows of the core, and the core reset at
+power-up fills them.
+
+The figure of 8 samples lies between two counts, derived with every synchronizer resolving one edge late
+where that is worse. Here T\ :sub:`clk` is the ``clk`` period and T\ :sub:`hclk` the ``hclk`` period. The
+derivation holds for 2 T\ :sub:`clk` < T\ :sub:`hclk` <= 15 T\ :sub:`clk`, which contains every allowed pair
+of clocks (``clk`` at 1.1 GHz and ``hclk`` from 400 MHz down to a fifteenth of ``clk``).
+
+.. list-table:: Down samples after a release that came before the access
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Bound
+   * - reset synchronizer releases (two edges, one more when it resolves late)
+     - 3 T\ :sub:`clk`
+   * - the crossing drops the down flag
+     - T\ :sub:`clk`
+   * - down flag into ``hclk``, from the first edge after it falls, late resolution included
+     - 3 edges
+   * - the slave samples the synchronized flag
+     - 1 edge
+   * - high samples after the access, at most
+     - floor(4 T\ :sub:`clk` / T\ :sub:`hclk`) + 3 = 4
+
+.. list-table:: Down samples of a short ``rst_n`` pulse
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Bound
+   * - down flag into ``hclk``, late resolution included
+     - 3 T\ :sub:`hclk`
+   * - the bus side opens its clear
+     - T\ :sub:`hclk`
+   * - clear into ``clk``, late resolution included, and the crossing drops the down flag
+     - 4 T\ :sub:`clk`
+   * - down flag high for at most
+     - 4 T\ :sub:`hclk` + 4 T\ :sub:`clk`
+   * - consecutive high samples, at most floor(high time / T\ :sub:`hclk`) + 2
+     - 4 + floor(4 T\ :sub:`clk` / T\ :sub:`hclk`) + 2 = 7
+
+So 8 samples separate a reset that the bus side must take as complete from both a release that has not
+yet reached it and the round trip of a glitch.
+
+Bounds at the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Minimum** ``rst_n`` **low time.** A down flag that is high for a time *W* gives at least
+floor(*W* / T\ :sub:`hclk`) - 1 consecutive samples, and a pulse of length *L* keeps the flag high for more
+than *L* + T\ :sub:`clk`, because the flag rises on the first ``clk`` edge after ``rst_n`` falls and falls no
+earlier than the third after it rises. Eight samples therefore need
+
+    L\ :sub:`min` = 9 T\ :sub:`hclk` - T\ :sub:`clk`
+
+This also covers the two other needs of a held access, which are smaller in the allowed range of clocks:
+``core_up`` must be low at the first ``hclk`` edge after the release (4 T\ :sub:`hclk` + T\ :sub:`clk`), and
+the bus side's clear answer must have reached the core before the release, so that the down flag falls at
+once (4 T\ :sub:`hclk` + 3 T\ :sub:`clk`). The integration notes require ``rst_n`` to stay low for at least
+nine ``hclk`` periods, which rounds L\ :sub:`min` up.
+
+**Shorter pulses.** A pulse shorter than
+
+    L\ :sub:`err` = 6 T\ :sub:`hclk` - 4 T\ :sub:`clk`
+
+keeps the down flag high for less than 6 T\ :sub:`hclk`, so the bus side sees it for at most 7 samples, and
+an access taken right after it ends in ERROR. It is either started into a core that still follows the
+request toggle, which answers with an error, or held and refused when ``core_up`` rises. A pulse between
+L\ :sub:`err` and L\ :sub:`min` can be seen for 7 or for 8 samples, depending on the phase of the clocks,
+so the access ends in ERROR or is served. No asynchronous bus side can time a pulse more finely than its own
+samples. In every case the access is executed at most once, and only as the bus side started it.
+
+**ERROR wait.** An access held while ``rst_n`` stays low gets its ERROR response after 8 OKAY wait states,
+at any pair of clocks. That is 20 ns at the nominal clocks and 109 ns at the slowest ``hclk``. An access
+that starts less than 4 T\ :sub:`hclk` + T\ :sub:`clk` after ``rst_n`` falls can still see ``core_up`` high,
+and is then started and answered with ERROR by the core, with fewer wait states.
+
+**Held wait.** An access taken in the first ``hclk`` cycle after the release waits for the whole release of
+the crossing and then for its own crossing:
+
+.. list-table:: Largest held wait
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step
+     - ``clk``
+     - ``hclk``
+   * - reset synchronizer releases and the crossing drops the down flag
+     - 4
+     -
+   * - down flag into ``hclk``, late resolution included
+     -
+     - 3
+   * - the bus side closes its clear
+     -
+     - 1
+   * - closed clear into ``clk``, late resolution included
+     - 3
+     -
+   * - quiet time
+     - 64
+     -
+   * - ``core_up`` into ``hclk``, late resolution included
+     -
+     - 3
+   * - the slave leaves the held state and starts the request
+     -
+     - 2
+   * - request toggle into ``clk``, late resolution included
+     - 3
+     -
+   * - the core executes the access and toggles the acknowledge
+     - 2
+     -
+   * - acknowledge into ``hclk``, late resolution included
+     -
+     - 3
+   * - the slave takes the response
+     -
+     - 1
+   * - total
+     - 76
+     - 13
+
+The access therefore ends after at most 13 + floor(76 T\ :sub:`clk` / T\ :sub:`hclk`) OKAY wait states.
+
+.. list-table:: Bounds at the register port
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Bound
+     - Nominal clocks (1.1 GHz, 400 MHz)
+     - Slowest ``hclk`` (``clk`` / 15)
+   * - minimum ``rst_n`` low time, 9 T\ :sub:`hclk` - T\ :sub:`clk`
+     - 21.6 ns
+     - 121.8 ns (134 ``clk`` cycles)
+   * - required ``rst_n`` low time, nine ``hclk`` periods
+     - 22.5 ns
+     - 122.7 ns (135 ``clk`` cycles)
+   * - shorter pulses that always give ERROR, below 6 T\ :sub:`hclk` - 4 T\ :sub:`clk`
+     - 11.4 ns
+     - 78.2 ns
+   * - ERROR wait while ``rst_n`` stays low
+     - 8 wait states, 20 ns
+     - 8 wait states, 109.1 ns
+   * - largest held wait, 13 + floor(76 T\ :sub:`clk` / T\ :sub:`hclk`)
+     - 40 wait states, 100 ns
+     - 18 wait states, 245.4 ns
+
+The held wait exceeds the 16 wait states that AHB-Lite slaves usually keep to. It is accepted because it
+happens once after each core reset, for the first access only, and in place of an ERROR response that
+software would have to retry. The fabric must not time out a slave in fewer than 40 wait states at the
+nominal clocks.
+
+Release 1.0 answers every access that it takes with ``core_up`` low with ERROR, ``ID`` and unmapped
+addresses included. The release notes give both releases' behaviour.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~

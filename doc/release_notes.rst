@@ -1,0 +1,53 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 changes the register port of the top level only. It is built as an ECO on the routed layout of
+release 1.0, and the partition ``mc_pipe`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - Release 1.0
+     - Release 1.1
+   * - stream register, 32-bit, with the core up
+     - wait states, then the core's answer
+     - unchanged
+   * - stream register, while ``rst_n`` is low and stays low
+     - ERROR at once
+     - ERROR after 8 wait states
+   * - stream register, in the first ``hclk`` cycle after ``rst_n`` rises or later in the window after it
+     - ERROR
+     - held until the core is up, then executed with OKAY
+   * - held, and ``rst_n`` falls again for at least nine ``hclk`` periods before the request starts
+     - no held access
+     - ERROR
+   * - stream register, right after a ``rst_n`` pulse shorter than 6 T\ :sub:`hclk` - 4 T\ :sub:`clk`
+     - ERROR or OKAY, not specified
+     - ERROR
+   * - ``ID`` or an unmapped address, 32-bit
+     - ERROR while the core is not up, else OKAY at once
+     - OKAY at once in every state of the core
+   * - another size
+     - ERROR
+     - unchanged
+   * - ``hresetn`` during an access
+     - the access is abandoned
+     - unchanged, a held access too
+
+Release 1.1 also requires ``rst_n`` to stay low for at least nine ``hclk`` periods, and ``hclk`` to run at no
+more than 400 MHz. The first register access after a core reset can take up to 40 wait states at the nominal
+clocks.
+
+Release 1.0
+-----------
+
+In release 1.0 the register port answers ERROR to every access that it takes while the core is not up:
+during a core reset and for up to eight ``hclk`` cycles and 72 ``clk`` cycles after ``rst_n`` rises, ``ID``
+and unmapped addresses included. Software must wait out that window after each core reset (about 100 ns at
+the nominal clocks) or retry an access that gets ERROR. ``make signoff`` still builds and signs off release
+1.0, from the RTL in ``rtl/``.

@@ -15,11 +15,25 @@ HANDSHAKE_BUILD = $(CHECKS_BUILD)/handshake
 HANDSHAKE_SEEDS = 200
 HANDSHAKE_SOURCES = $(shell cat tb/unit/mc_handshake.f)
 HANDSHAKE_SHORT_SETTLE = 30
+BENCH_SEED_TIMEOUT = 60
+
+# bench_seeds: file list, testbench, log folder; prints the number of failing seeds
+# timeout ends a seed that hangs, which then fails without a verdict.
+bench_seeds = mkdir -p $(3) && seq 1 $(HANDSHAKE_SEEDS) | xargs -P $(CHECKS_THREADS) -I{} sh -c \
+	'timeout $(BENCH_SEED_TIMEOUT) $(SIMULATOR) sim -f $(1) --top $(2) --seed {} --threads 1 > $(3)/seed{}.log 2>&1 \
+	|| echo {}' | wc -l
+
+# bench_until_message: file list, testbench, log folder, text; runs the seeds in turn and prints the first
+# whose log holds the text
+bench_until_message = mkdir -p $(3) && for seed in $$(seq 1 $(HANDSHAKE_SEEDS)); do \
+	timeout $(BENCH_SEED_TIMEOUT) $(SIMULATOR) sim -f $(1) --top $(2) --seed $$seed --threads 1 > $(3)/seed$$seed.log 2>&1; \
+	if grep -q -F "$(4)" $(3)/seed$$seed.log; then echo $$seed; break; fi; done
+
+# bench_define: line of a file list that defines a macro
+bench_define = +define+$(1)
 
 # handshake_seeds: file list, log folder; prints the number of failing seeds
-handshake_seeds = mkdir -p $(2) && seq 1 $(HANDSHAKE_SEEDS) | xargs -P $(CHECKS_THREADS) -I{} sh -c \
-	'$(SIMULATOR) sim -f $(1) --top mc_handshake_tb --seed {} --threads 1 > $(2)/seed{}.log 2>&1 || echo {}' \
-	| wc -l
+handshake_seeds = $(call bench_seeds,$(1),mc_handshake_tb,$(2))
 
 # handshake_verdicts: log folder; fails where a seed ended without the bench's own verdict
 # A compile error or a crash also fails a seed, and must not count as a caught fault.
@@ -33,12 +47,13 @@ handshake-bench: $(call content,tb/unit/mc_handshake.f $(HANDSHAKE_SOURCES))
 	@grep -L 'handshake: PASS' $(HANDSHAKE_BUILD)/logs/seed*.log | grep . && { echo "handshake: FAIL, a log has no verdict"; exit 1; } || true
 	@echo "handshake: PASS"
 
-# handshake_expect_failure: folder, quiet time, what the copy is; fails unless some seed of the copy fails
+# handshake_expect_failure: folder, quiet time, what the copy is, source folder (empty for rtl/ and tb/); fails
+# unless some seed of the copy fails
 define handshake_expect_failure
 	@mkdir -p $(1)
-	sed 's/SETTLE_CYCLES = 64;/SETTLE_CYCLES = $(2);/' rtl/mc_handshake.sv > $(1)/mc_handshake.sv
-	@cmp -s rtl/mc_handshake.sv $(1)/mc_handshake.sv && { echo "handshake: FAIL, $(3) was not made"; exit 1; } || true
-	sed 's#^rtl/mc_handshake.sv#$(1)/mc_handshake.sv#' tb/unit/mc_handshake.f > $(1)/files.f
+	sed 's/SETTLE_CYCLES = 64;/SETTLE_CYCLES = $(2);/' $(4)rtl/mc_handshake.sv > $(1)/mc_handshake.sv
+	@cmp -s $(4)rtl/mc_handshake.sv $(1)/mc_handshake.sv && { echo "handshake: FAIL, $(3) was not made"; exit 1; } || true
+	sed -e 's#^#$(4)#' -e 's#^$(4)rtl/mc_handshake.sv#$(1)/mc_handshake.sv#' tb/unit/mc_handshake.f > $(1)/files.f
 	@rm -f $(1)/logs/seed*.log
 	@failed=$$($(call handshake_seeds,$(1)/files.f,$(1)/logs)); \
 	if [ "$$failed" -eq 0 ]; then echo "handshake: FAIL, every seed passed $(3)"; exit 1; fi; \

@@ -252,8 +252,13 @@ The slave takes an access as in release 1.0 and then decides as follows.
   saw the down flag of the last core reset high for at least 8 consecutive samples. A reset that was seen
   for fewer samples was shorter than the minimum below, and the held access gets ERROR instead.
 
-A request still starts only while ``core_up`` is high or right after it, so the hazards that the quiet
-time covers are unchanged, and no request is executed twice or without the bus side having started it.
+A request starts only while ``core_up`` is high, so the hazards that the quiet time covers are unchanged,
+and no request is executed twice or without the bus side having started it. An access taken with
+``core_up`` high can still have to wait for the acknowledge of an earlier request that ``hresetn``
+abandoned. If ``core_up`` falls during that wait, the access gets ERROR without starting. Release 1.0
+started such a request once ``busy`` fell, which could happen after the bus side had closed its clear
+between the answers to two core resets. The quiet time kept the core from executing it, and the access got
+ERROR, but the request started while ``core_up`` was low.
 The decision needs 11 registers on ``hclk``: the last seven samples of the down flag, a flag that the last
 reset was seen for 8 samples, and a count of the down samples since the access was taken. They have no
 reset, because ``hresetn`` must not change what the bus side knows of the core, and the core reset at

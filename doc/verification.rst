@@ -108,6 +108,45 @@ and returns data up to 200 cycles late. It resets with ``rst_n``.
        fractional vectors in both directions. Prints the range at each alignment and
        ``FIGURE hit_latency_alignment_max``, and fails above 23 cycles.
 
+Release 1.1 tests its top with the same testbench after the patch ``eco/tb.patch``, which ``make eco-sources``
+applies to a copy in ``build/bevel_mc_eco/src``. The bench's bus master then checks every response against the
+register port of release 1.1: another size gets ERROR at once, ``ID`` and unmapped addresses OKAY at once in
+every state of the core, a stream-register access taken at least 4 T\ :sub:`hclk` + T\ :sub:`clk` into a core
+reset gets exactly 8 wait states and ERROR, and an assertion holds every access taken with ``rst_n`` high to
+13 + floor(76 T\ :sub:`clk` / T\ :sub:`hclk`) wait states. The memory model also checks ``ARCACHE`` (0011) and
+``ARPROT`` (000) on every read. The patch adds two tests and changes the expectations of ``core_reset`` and
+``registers`` where release 1.1 answers otherwise. ``designs/bevel_mc_eco.json`` keeps twelve runs by running
+``edges`` and ``vectors`` in one simulation.
+
+.. list-table:: Tests added for release 1.1
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - ``reset_access``
+     - An access in the first ``hclk`` cycle after a pulse of nine ``hclk`` periods, at eight release phases,
+       reads and writes alternating: OKAY, a read returns the reset value and a write reads back. Two more
+       accesses later in the window. A long core reset: a write gets exactly 8 wait states and ERROR, ``ID``,
+       unmapped and byte accesses are answered at once, ``ID`` in the first cycle after the release, and the
+       dropped write reads back as not done. A second pulse of nine ``hclk`` periods while a write is held
+       gives ERROR and drops the write. ``hresetn`` during a held write abandons it. Prints
+       ``FIGURE held_wait_max_nominal`` or ``held_wait_max_slowest``.
+   * - ``short_reset``
+     - Eight pulses shorter than L\ :sub:`err` and two between L\ :sub:`err` and L\ :sub:`min`, each followed
+       by a write in the first ``hclk`` cycle, after an odd or even number of requests. The write takes effect
+       exactly when it got OKAY, every write below L\ :sub:`err` gets ERROR, and the register written before the
+       pulse reads 0, so no request is replayed.
+
+``core_reset``, ``reset_access`` and ``short_reset`` run in one simulation at ``hclk`` 2.5 ns, and
+``reset_access`` and ``short_reset`` again at the slowest ``hclk`` (13.635 ns, ``+hclk_period_ns``). On the
+RTL of release 1.0 ``reset_access`` fails at both ratios (80 and 73 errors), and so do ``core_reset`` (11) and
+``registers`` (5), because release 1.0 answers ERROR there. ``short_reset`` passes on release 1.0, which
+refuses those accesses too, and fails on a copy of the patched slave that ignores whether the reset was counted.
+A copy that counts 4 down samples fails ``reset_access``, and one with a quiet time of 96 cycles fails the
+held-wait assertion at 2.5 ns. The held waits seen are 34 wait states at 2.5 ns (bound 40) and 14 at the
+slowest ``hclk`` (bound 18).
+
 The partition testbench (``mc_pipe_tb``) acts as the top. It sends commands and receives predictions and
 misses by the link rule of the interface document, and has the runs ``workload``, ``misses``,
 ``backpressure``, ``reset``, ``newpic``, ``disable``, ``large``, ``edges`` and ``fill_err``. Its ``newpic``
@@ -142,6 +181,256 @@ the core executed twice. ``make handshake-bench-fault`` plants a fault (no quiet
 closes its clear) that some seed must catch, and 118 seeds did. Both expected failures must end in the
 testbench's own verdict, so a seed that does not compile or run does not count as a catch. All three run in
 CI. On the crossing before its fix, every seed failed.
+
+Release 1.1 adds the output ``core_down`` to the crossing and changes nothing else in it.
+``make handshake-bench-eco``, ``make handshake-bench-short-eco`` and ``make handshake-bench-fault-eco`` run the
+same 200 seeds on the patched copy in ``build/bevel_mc_eco/src``, where the testbench leaves the new output
+unconnected. Every seed printed the same summary as on release 1.0, the short copy failed the same 37 seeds
+and the planted fault the same 118. The three runs took 19, 17 and 15 s with two seeds at a time. The first two
+run in CI.
+
+Register port testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``mc_register_port_tb`` drives AHB-Lite transfers through the real port, ``mc_ahb_slave`` and
+``mc_handshake`` with both reset synchronizers, the glue of the top that shows ready and OKAY while
+``hresetn`` is low, and a stand-in for the register file. It draws the clocks as the crossing testbench does.
+The master issues transfers back to back or after idle cycles and holds each through its wait states. It
+resets with ``hresetn`` at once, which abandons the transfer in its data phase, and sometimes presents a
+transfer as ``hresetn`` rises. One transfer in five goes to ``ID``, to an unmapped address or has another
+size. A read of the stand-in returns the register's word under a count of the accesses since the core reset,
+so two reads of one register differ. Each seed runs 120 scenarios in mid-traffic:
+
+* A second ``rst_n`` pulse as the bus side closes its clear after the first release, placed as in the
+  crossing testbench, with and without a fabric reset around the first pulse.
+* A fabric reset that abandons an access just started. The next access is presented as ``hresetn`` rises, a
+  short ``rst_n`` pulse starts between four ``hclk`` periods before that rise and four after it, and the
+  second pulse follows as above.
+* Either reset alone.
+
+The same file runs on both releases. ``make port-bench`` takes ``rtl/``, and ``make port-bench-eco`` takes the
+patched copy and defines ``RELEASE_1_1``, which adds the cases of the next table and the answers of release 1.1.
+
+.. list-table:: Checks of the port testbench
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Fails when
+   * - executed twice
+     - the core executes a request a second time
+   * - execution not started by the bus
+     - the core executes a word that the last start did not carry, a start that the clear overrode, or a
+       request whose transfer has been answered
+   * - OKAY without an execution
+     - a 32-bit access to a stream register ends in OKAY and its request was not executed
+   * - data not from the core
+     - a read returns other data than the stand-in gave when it executed, or other than ``ID`` and unmapped
+       addresses must return
+   * - ERROR after an execution, ERROR without a core reset
+     - an executed access gets ERROR with no core reset after its execution, or a stream register access gets
+       ERROR with ``rst_n`` high from 10 ``hclk`` and 80 ``clk`` cycles before it was taken
+   * - start between the two answers
+     - the slave starts a request while ``clear_open`` is low between two rises and the core followed the
+       request toggle throughout, read from the crossing's own signals
+   * - taken with core_up low (release 1.0)
+     - release 1.0 does other than answer ERROR at once to a stream register access taken with ``core_up`` low
+   * - ID or unmapped, wrong size, protocol, hang
+     - those accesses get other answers than the interface document gives, ERROR lasts other than two cycles,
+       ``hready`` is low with no transfer, or a transfer or the core's release is not over in 4,000 ``hclk``
+       cycles
+
+A seed whose clocks lie inside 2 T\ :sub:`clk` < T\ :sub:`hclk` <= 15 T\ :sub:`clk` then runs six rounds of
+the cases of release 1.1, each from a quiet bus with the core up. The bounds are those of the specification,
+section Register access after a core reset.
+
+.. list-table:: Cases of release 1.1
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Expected
+   * - access in the first ``hclk`` cycle after a pulse of L\ :sub:`min` to L\ :sub:`min` + T\ :sub:`clk`,
+       a third of the pulses starting up to 80 ``clk`` cycles after an earlier release
+     - OKAY, a read returns the reset value, a write reads back, at most
+       13 + floor(76 T\ :sub:`clk` / T\ :sub:`hclk`) wait states
+   * - the same access taken 1 to 30 ``hclk`` cycles later
+     - the same
+   * - access in the first ``hclk`` cycle after a pulse shorter than L\ :sub:`err`
+     - ERROR (a quarter of the pulses lie between L\ :sub:`err` and L\ :sub:`min` and are not asserted)
+   * - held access, and ``rst_n`` falls again for L\ :sub:`min` at a random point of the hold
+     - ERROR, asserted where the request had not started when ``rst_n`` fell
+   * - access taken at least 4 T\ :sub:`hclk` + T\ :sub:`clk` after ``rst_n`` falls, while it stays low
+     - ERROR after exactly 8 wait states (a quarter are taken earlier and may have at most 8)
+
+.. list-table:: Runs of 200 seeds, two at a time
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Target
+     - Result
+     - Time
+   * - ``port-bench``
+     - fails, 36 seeds (listed miss of release 1.0)
+     - 15 s
+   * - ``port-bench-eco``, before the fix below
+     - fails, 42 seeds, all with clocks that release 1.1 does not allow
+     - 16 s
+   * - ``port-bench-eco``
+     - passes, 200 seeds
+     - 18 s
+   * - ``port-bench-faults``
+     - every bad input fails its checks
+     - 9 s
+
+Every seed of both runs reached the window between the two answers with an access pending. In release 1.0
+that was mostly an access taken there or refused with ERROR (9,136 of 16,739 windows), since the slave refuses
+what it takes with ``core_up`` low. In release 1.1 the access was mostly held (10,774 of 17,217 windows), and
+a held access never started in a window. The slave was waiting to issue as ``core_up`` fell in 122 seeds of
+release 1.0 and 125 of release 1.1.
+
+Release 1.0 fails the check of the window in 36 seeds, all with T\ :sub:`hclk` between 0.57 and 1.45
+T\ :sub:`clk`, which release 1.0 allows. None of the 35 seeds at the nominal ratio or the 53 at the slowest
+``hclk`` failed. The slave waits in its issue state only for ``busy``, not for ``core_up``. An access that it
+takes with ``core_up`` still high, while an abandoned request is still in flight, waits there across the core
+reset. When the acknowledge of the abandoned request arrives on the edge on which the clear forces the toggle
+to 0, ``busy`` stays high until the acknowledge has followed the cleared toggle. That takes as long as the
+clear's own round trip, so ``busy`` falls only after the clear has closed, and the slave starts into the
+window. Seed 62 (``clk`` 932 ps, ``hclk`` 625 ps) shows it in
+its first scenario:
+
+.. list-table:: Seed 62 of ``make port-bench``
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Time (ps)
+     - Event
+   * - 87,691
+     - the slave starts the request of a read, and the request toggle rises
+   * - 88,107
+     - ``hresetn`` falls and abandons the read, and ``rst_n`` is low for 191 ps
+   * - 88,941
+     - after ``hresetn`` rises, the slave takes a write to 0x184 with ``core_up`` still high and waits to issue
+   * - 89,566
+     - ``core_up`` falls
+   * - 90,816
+     - the clear forces the toggle to 0 on the edge on which the read's acknowledge arrives
+   * - 92,840
+     - ``rst_n`` is low again for 808 ps
+   * - 93,941
+     - the clear closes after the first release
+   * - 94,566
+     - the acknowledge follows the cleared toggle and ``busy`` falls
+   * - 95,191
+     - the slave starts the write (``hclk`` cycle 153), and on the same edge the clear opens again for the
+       second reset
+
+The core followed the toggle throughout, the clear cleared it again, and the write ended in ERROR after 11
+wait states without being executed. No seed executed a request twice or unstarted, because the quiet time
+covers such a start, as the crossing testbench's writes past the ``core_up`` gate show. What fails is the
+port's own rule that it starts requests only with ``core_up`` high.
+
+The first patch of release 1.1 kept the same issue state, so ``port-bench-eco`` failed in the same way in 42
+seeds, all with T\ :sub:`hclk` at most 1.43 T\ :sub:`clk`. Release 1.1 requires more than two ``clk`` periods
+to an ``hclk`` period, and all 97 seeds inside that range passed. Further runs of 1,000 seeds on each release with only the
+scenario of the abandoned access (``+kinds=30 +cases=0``) and the ratio fixed (``+ratio=N``) gave the
+following.
+
+.. list-table:: Runs of 1,000 seeds with the abandoned access only
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Clocks
+     - Failing seeds, 1.0 and 1.1
+     - Slave waiting to issue as ``core_up`` fell
+   * - nominal
+     - 0 and 0
+     - 4,469 times in 911 seeds, and 4,463 in 914
+   * - slowest ``hclk``
+     - 0 and 0
+     - never, because the acknowledge returns before the next access is taken
+   * - random
+     - 406 and 413, all with T\ :sub:`hclk` between 0.51 and 1.48 T\ :sub:`clk`
+     - 45,832 times in 894 seeds, and 45,397 in 893
+
+A copy of the release 1.1 slave whose issue state answers ERROR while ``core_up`` is low passed all 200 seeds
+of ``port-bench-eco`` and the 1,000 random-ratio seeds. That change joined the ECO's patch, and
+``port-bench-eco`` then passed all 200 seeds at every ratio. ``make port-bench`` stays as it is and fails on
+release 1.0, a miss listed in ``signoff/pending``.
+
+.. list-table:: Waits of release 1.1 in ``make port-bench-eco`` with the fixed patch
+   :header-rows: 1
+   :widths: 28 12 24 12 24
+
+   * - Clocks
+     - Seeds
+     - Largest held wait
+     - Bound
+     - ERROR wait
+   * - nominal
+     - 35
+     - 36
+     - 42
+     - 8
+   * - slowest ``hclk``, 27 seeds with coincident edges
+     - 53
+     - 14
+     - 18
+     - 8
+   * - random, inside the range
+     - 9
+     - 34
+     - 39
+     - 8
+
+The bound is that of the seed with the largest wait, since each seed draws its own periods. The largest held
+wait came from an access in the first ``hclk`` cycle after the release at every ratio. In the run before the fix,
+of the 210 rounds at the nominal ratio and the 318 at the slowest, the short pulse was asserted in 154 and 248,
+and the second reset in 164 and 177; the ERROR wait was 8 in all 169, 229 and 40 asserted cases.
+
+``make port-bench-faults`` runs each bad input below until a seed fails with the message of its checks, and
+every seed that ran must end in the testbench's verdict. Each failed with seed 1, 2 or 6.
+
+.. list-table:: Bad inputs of the port testbench
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Copy
+     - Check
+   * - 1.1 slave leaves the held state when ``core_down`` falls
+     - start between the two answers
+   * - 1.1 crossing with a quiet time of 1 cycle
+     - execution not started by the bus
+   * - 1.1 crossing executes while it follows
+     - executed twice
+   * - 1.1 slave answers OKAY to the crossing's error
+     - OKAY without an execution
+   * - 1.1 slave answers ERROR to every executed request
+     - ERROR after an execution, ERROR without a core reset
+   * - 1.1 crossing takes the response a cycle early
+     - data not from the core
+   * - 1.1 slave refuses what it would hold
+     - no OKAY after a minimum pulse
+   * - 1.1 slave without its test of the counted reset
+     - no ERROR after a short pulse
+   * - 1.1 slave counting 4 down samples
+     - no ERROR after a short pulse, ERROR wait not 8
+   * - 1.1 slave without its hold time-out
+     - no ERROR after a second reset
+   * - 1.1 crossing with a quiet time of 100 cycles
+     - held wait over the bound
+   * - 1.1 slave that drops the write bit
+     - write lost after a minimum pulse
+   * - 1.1 slave refusing ``ID`` with ``core_up`` low
+     - ID or unmapped
+   * - 1.1 slave taking every size but bytes
+     - wrong size
+   * - 1.1 slave with a one-cycle ERROR
+     - protocol
+   * - 1.1 crossing that never acknowledges once up
+     - hang
+   * - 1.0 slave taking stream registers with ``core_up`` low
+     - taken with core_up low
 
 Flat timing
 -----------
@@ -197,9 +486,15 @@ What is not checked
   copy of the crossing with a quiet time of 31 cycles passed seeds 1 to 1,000, and one with 32 cycles passed
   seeds 1 to 1,200, so the testbench cannot tell them apart. The bus side is a model of the AHB-Lite slave
   rather than the slave itself, and clocks have no jitter.
-* The back-to-back writes of the second-reset scenario pass the ``core_up`` gate, which the register port
-  would not. Whether the port itself can start a request while the clear is closed between the two answers
-  is not checked.
+* The back-to-back writes of the crossing testbench's second-reset scenario pass the ``core_up`` gate, which
+  the register port would not. The port testbench checks the port itself, and release 1.0 fails it (section
+  Register port testbench).
+* In the port testbench synchronizers are ideal flops as well, so the largest held waits stay 4 or 5 under
+  the bound at every ratio, and a slave that held an access up to 4 cycles too long would pass. Pulses between
+  L\ :sub:`err` and L\ :sub:`min` are not asserted, as the specification leaves them open, and a second reset
+  that comes after the held request has started is not asserted either. The master never cancels a transfer
+  after the first ERROR cycle, and ``hresetn`` never falls on an ``hclk`` edge. The stand-in keeps every bit
+  of a written word, so the register file's fields are not checked here.
 * The round-robin order of the miss arbiter, which the ports do not show; the top's unit testbench checks
   it.
 * An AHB-Lite write to ``STATUS`` in the same cycle as an error beat.

@@ -152,3 +152,132 @@ check-cases: $(call content,$(SCAN_SHIFT_SCRIPTS) tests/check_slvt.py tests/four
 	@echo "check cases: every bad input failed its check"
 
 .PHONY: check-cases
+
+# Register crossing of release 1.1
+# The crossing bench runs its seeds on the patched crossing, which adds the output core_down and leaves the
+# bench's own ports as they were.
+HANDSHAKE_ECO_BUILD = $(CHECKS_BUILD)/handshake_eco
+HANDSHAKE_SHORT_ECO = a quiet time of $(HANDSHAKE_SHORT_SETTLE) cycles in release 1.1
+
+handshake-bench-eco: $(ECO_SOURCES_DONE)
+	@mkdir -p $(HANDSHAKE_ECO_BUILD)
+	sed 's#^#$(ECO_SRC)/#' $(ECO_SRC)/tb/unit/mc_handshake.f > $(HANDSHAKE_ECO_BUILD)/files.f
+	@echo "handshake: $(HANDSHAKE_SEEDS) seeds of the crossing bench on release 1.1"
+	@rm -f $(HANDSHAKE_ECO_BUILD)/logs/seed*.log
+	@failed=$$($(call handshake_seeds,$(HANDSHAKE_ECO_BUILD)/files.f,$(HANDSHAKE_ECO_BUILD)/logs)); \
+	if [ "$$failed" -ne 0 ]; then echo "handshake: FAIL, $$failed seeds failed, see $(HANDSHAKE_ECO_BUILD)/logs"; exit 1; fi
+	@$(call handshake_verdicts,$(HANDSHAKE_ECO_BUILD)/logs)
+	@echo "handshake: PASS on release 1.1"
+
+handshake-bench-short-eco: $(ECO_SOURCES_DONE)
+	$(call handshake_expect_failure,$(HANDSHAKE_ECO_BUILD)/short,$(HANDSHAKE_SHORT_SETTLE),$(HANDSHAKE_SHORT_ECO),$(ECO_SRC)/)
+
+handshake-bench-fault-eco: $(ECO_SOURCES_DONE)
+	$(call handshake_expect_failure,$(HANDSHAKE_ECO_BUILD)/fault,1,the planted fault in release 1.1,$(ECO_SRC)/)
+
+.PHONY: handshake-bench-eco handshake-bench-short-eco handshake-bench-fault-eco
+
+# Register port
+# The port bench drives AHB-Lite transfers through the slave and the crossing, with the clocks and resets of the
+# crossing bench and a second rst_n pulse as the bus side closes its clear. Release 1.0 starts a request while
+# the clear is closed between the two answers, so port-bench fails on it and stays as a listed miss. Release 1.1
+# keeps the same issue state and fails too, at clocks that it does not allow.
+PORT_BUILD = $(CHECKS_BUILD)/port
+PORT_SOURCES = $(shell cat tb/unit/mc_register_port.f)
+PORT_ECO_LIST = $(PORT_BUILD)/release_1_1/files.f
+PORT_VERDICT = ^port: (PASS|FAIL, [0-9]+ failures)$$
+
+$(PORT_ECO_LIST): $(ECO_SOURCES_DONE)
+	@mkdir -p $(@D)
+	{ echo '$(call bench_define,RELEASE_1_1)'; sed 's#^#$(ECO_SRC)/#' $(ECO_SRC)/tb/unit/mc_register_port.f; } > $@
+
+# port_summary: log folder; prints what the seeds reached and the waits of release 1.1
+port_summary = echo "port: $$(grep -l 'with an access pending [1-9]' $(1)/seed*.log | wc -l) seeds reached the window \
+	between two answers with an access pending, $$(grep -l 'issue waits across a core reset [1-9]' $(1)/seed*.log | wc -l) \
+	had the slave waiting to issue as core_up fell"; \
+	sed -n 's/^port: \([a-z]*\) clocks, largest held wait \([0-9]*\) .* bound \([0-9]*\); ERROR wait \([0-9]*\) to \([0-9]*\) .*/\1 \2 \3 \4 \5/p' \
+	    $(1)/seed*.log | sort | awk '{ seeds[$$1]++; if ($$2 > held[$$1]) { held[$$1] = $$2; bound[$$1] = $$3 } \
+	    if (!($$1 in low) || $$4 < low[$$1]) low[$$1] = $$4; if ($$5 > high[$$1]) high[$$1] = $$5 } \
+	    END { for (ratio in seeds) printf "port: %s clocks, %d seeds: largest held wait %d wait states (bound %d), ERROR wait %d to %d\n", \
+	    ratio, seeds[ratio], held[ratio], bound[ratio], low[ratio], high[ratio] }'
+
+# port_bench: log folder, file list, release
+define port_bench
+	@echo "port: $(HANDSHAKE_SEEDS) seeds of the register port bench on $(3)"
+	@mkdir -p $(1) && rm -f $(1)/seed*.log
+	@failed=$$($(call bench_seeds,$(2),mc_register_port_tb,$(1))); \
+	$(call port_summary,$(1)); \
+	if grep -L -E '$(PORT_VERDICT)' $(1)/seed*.log | grep .; then \
+	    echo "port: FAIL, a seed ended without a verdict of the bench"; exit 1; fi; \
+	if [ "$$failed" -ne 0 ]; then echo "port: FAIL, $$failed seeds failed on $(3), see $(1)"; \
+	    grep -m1 ': FAIL ' $(1)/seed*.log | sed 's#^$(1)/#port:   #' | head -5; exit 1; fi
+	@echo "port: PASS on $(3)"
+endef
+
+port-bench: $(call content,tb/unit/mc_register_port.f $(PORT_SOURCES))
+	$(call port_bench,$(PORT_BUILD)/release_1_0/logs,tb/unit/mc_register_port.f,release 1.0)
+
+port-bench-eco: $(PORT_ECO_LIST)
+	$(call port_bench,$(PORT_BUILD)/release_1_1/logs,$(PORT_ECO_LIST),release 1.1)
+
+# Bad inputs of the port bench
+# Each copy breaks one rule of the port or the crossing, and some seed must fail with the message of each
+# check named for it. Every seed that ran must end in the bench's own verdict.
+
+# port_fault: name, source, sed program, messages separated by ;, file list
+define port_fault
+	@mkdir -p $(PORT_BUILD)/faults/$(1) && rm -f $(PORT_BUILD)/faults/$(1)/seed*.log
+	@sed '$(3)' $(2) > $(PORT_BUILD)/faults/$(1)/$(notdir $(2))
+	@cmp -s $(2) $(PORT_BUILD)/faults/$(1)/$(notdir $(2)) && { echo "port: FAIL, the copy $(1) was not made"; exit 1; } || true
+	@sed 's#^.*/$(notdir $(2))$$#$(PORT_BUILD)/faults/$(1)/$(notdir $(2))#' $(5) > $(PORT_BUILD)/faults/$(1)/files.f
+	@echo "port: fault $(1): running"
+	@echo '$(strip $(4))' | tr ';' '\n' | while read -r message; do \
+	    seed=$$($(call bench_until_message,$(PORT_BUILD)/faults/$(1)/files.f,mc_register_port_tb,$(PORT_BUILD)/faults/$(1),FAIL $$message:)); \
+	    if [ -z "$$seed" ]; then echo "port: FAIL, no seed failed the fault $(1) with '$$message'"; exit 1; fi; \
+	    echo "port: fault $(1) failed seed $$seed with '$$message', as it must"; \
+	done
+	@grep -L -E '$(PORT_VERDICT)' $(PORT_BUILD)/faults/$(1)/seed*.log | grep . \
+	    && { echo "port: FAIL, a seed of the fault $(1) ended without a verdict of the bench"; exit 1; } || true
+endef
+
+PORT_ECO_SLAVE = $(ECO_SRC)/rtl/mc_ahb_slave.sv
+PORT_ECO_CROSSING = $(ECO_SRC)/rtl/mc_handshake.sv
+
+port-bench-faults: $(PORT_ECO_LIST) $(call content,tb/unit/mc_register_port.f $(PORT_SOURCES))
+	$(call port_fault,hold_on_down,$(PORT_ECO_SLAVE),s/end else if (core_up) begin/end else if (!core_down) begin/,\
+	    start between the two answers,$(PORT_ECO_LIST))
+	$(call port_fault,quiet_time_1,$(PORT_ECO_CROSSING),s/SETTLE_CYCLES = 64;/SETTLE_CYCLES = 1;/,\
+	    execution not started by the bus,$(PORT_ECO_LIST))
+	$(call port_fault,execute_while_following,$(PORT_ECO_CROSSING),s/if (!core_rst_n || follow) begin/if (!core_rst_n) begin/,\
+	    executed twice,$(PORT_ECO_LIST))
+	$(call port_fault,okay_on_error,$(PORT_ECO_SLAVE),s/state_next = response_error ? ERROR_FIRST : DONE;/state_next = DONE;/,\
+	    OKAY without an execution,$(PORT_ECO_LIST))
+	$(call port_fault,error_on_okay,$(PORT_ECO_SLAVE),s/state_next = response_error ? ERROR_FIRST : DONE;/state_next = ERROR_FIRST;/,\
+	    ERROR after an execution;ERROR without a core reset,$(PORT_ECO_LIST))
+	$(call port_fault,early_response,$(PORT_ECO_CROSSING),/^        if (access_valid) begin$$/s/access_valid/request_core != request_seen/,\
+	    data not from the core,$(PORT_ECO_LIST))
+	$(call port_fault,refuse_held,$(PORT_ECO_SLAVE),s/state_next = core_up ? ISSUE : HOLD;/state_next = core_up ? ISSUE : ERROR_FIRST;/,\
+	    no OKAY after a minimum pulse,$(PORT_ECO_LIST))
+	$(call port_fault,no_reset_seen,$(PORT_ECO_SLAVE),s/state_next = reset_seen ? ISSUE : ERROR_FIRST;/state_next = ISSUE;/,\
+	    no ERROR after a short pulse,$(PORT_ECO_LIST))
+	$(call port_fault,down_samples_4,$(PORT_ECO_SLAVE),s/DOWN_SAMPLES = 8;/DOWN_SAMPLES = 4;/,\
+	    no ERROR after a short pulse;ERROR wait not 8,$(PORT_ECO_LIST))
+	$(call port_fault,no_hold_timeout,$(PORT_ECO_SLAVE),s/assign hold_timeout = /assign hold_timeout = core_up \&\& /,\
+	    no ERROR after a second reset,$(PORT_ECO_LIST))
+	$(call port_fault,quiet_time_100,$(PORT_ECO_CROSSING),s/SETTLE_CYCLES = 64;/SETTLE_CYCLES = 100;/,\
+	    held wait over the bound,$(PORT_ECO_LIST))
+	$(call port_fault,write_as_read,$(PORT_ECO_SLAVE),s/assign request       = {write_q$(comma)/assign request       = {write_q \&\& !write_q$(comma)/,\
+	    write lost after a minimum pulse,$(PORT_ECO_LIST))
+	$(call port_fault,identity_refused,$(PORT_ECO_SLAVE),s/if (!word_size) begin/if (!word_size || !core_up) begin/,\
+	    ID or unmapped,$(PORT_ECO_LIST))
+	$(call port_fault,halfword_taken,$(PORT_ECO_SLAVE),s/assign word_size     = ahb_hsize == 3.b010;/assign word_size     = ahb_hsize != 0;/,\
+	    wrong size,$(PORT_ECO_LIST))
+	$(call port_fault,one_cycle_error,$(PORT_ECO_SLAVE),s/hresp_q     <= state_next == ERROR_FIRST || /hresp_q     <= /,\
+	    protocol,$(PORT_ECO_LIST))
+	$(call port_fault,no_acknowledge,$(PORT_ECO_CROSSING),s/acknowledge_toggle <= request_seen;/acknowledge_toggle <= acknowledge_toggle;/,\
+	    hang,$(PORT_ECO_LIST))
+	$(call port_fault,release_1_0_ungated,rtl/mc_ahb_slave.sv,s/if (!word_size || !core_up) begin/if (!word_size) begin/,\
+	    taken with core_up low,tb/unit/mc_register_port.f)
+	@echo "port: every bad input failed its check"
+
+.PHONY: port-bench port-bench-eco port-bench-faults

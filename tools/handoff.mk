@@ -9,14 +9,20 @@ HANDOFF_ENV = PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) SUPPLY_VOLTS=$(HA
 HANDOFF_ENV_mc_pipe = $(HANDOFF_ENV) LEVEL=mc_pipe HANDOFF_DIR=$(HANDOFF_PIPE) \
 	DB=$(HANDOFF_PIPE)/mc_pipe.odb DB_SOURCE=$(PIPE_ROUTED) LEFS="$(PIPE_CELL_LEFS) $(HANDOFF_PIPE_MACRO_LEF)" \
 	FUNC_SDC=$(PIPE_FUNC_SDC) SHIFT_SDC=$(HANDOFF_PIPE_SHIFT_SDC) IR_SOURCES=ports BLOCK_POWER=
-HANDOFF_ENV_bevel_mc = $(HANDOFF_ENV) LEVEL=bevel_mc HANDOFF_DIR=$(HANDOFF_TOP) \
-	DB=$(HANDOFF_TOP)/bevel_mc.odb DB_SOURCE=$(TOP_FINAL) LEFS="$(TOP_CELL_LEFS) $(HANDOFF_PIPE)/mc_pipe.lef" \
-	FUNC_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) VIEW_SDC=$(HANDOFF_TOP)/views/func.sdc IR_SOURCES=bumps \
+
+# Both top levels are the module bevel_mc, so their sessions write files of that name into their own folders.
+# handoff_env_top: level
+handoff_env_top = $(HANDOFF_ENV) LEVEL=bevel_mc HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) \
+	DB=$(HANDOFF_BUILD)/$(1)/bevel_mc.odb DB_SOURCE=$(HANDOFF_SOURCE_$(1)) LEFS="$(TOP_CELL_LEFS) $(HANDOFF_PIPE)/mc_pipe.lef" \
+	FUNC_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) VIEW_SDC=$(HANDOFF_BUILD)/$(1)/views/func.sdc IR_SOURCES=bumps \
 	BLOCK_POWER="mc_pipe $(HANDOFF_PIPE_POWER)"
+HANDOFF_ENV_bevel_mc = $(call handoff_env_top,bevel_mc)
+HANDOFF_ENV_bevel_mc_eco = $(call handoff_env_top,bevel_mc_eco)
 
 # Libraries of a level at a corner: corner
 handoff_libs_mc_pipe = $(call pipe_libs,$(1)) $(HANDOFF_PIPE_MACRO_LIB)
 handoff_libs_bevel_mc = $(call pipe_libs,$(1)) $(HANDOFF_PIPE)/mc_pipe_$(1).lib
+handoff_libs_bevel_mc_eco = $(call handoff_libs_bevel_mc,$(1))
 
 # Files that a level's sessions read besides its database: corner
 # The top's drop counts each partition at the power of the partition's own hand-off.
@@ -24,6 +30,7 @@ HANDOFF_PIPE_POWER = $(HANDOFF_PIPE)/reports/power_TT_func.json
 handoff_inputs_mc_pipe = $(call handoff_content,$(PIPE_CONSTRAINTS))
 handoff_inputs_bevel_mc = $(call handoff_content,$(TOP_SDC) $(TOP_SHIFT_SDC) flow/bevel_mc/bumps.tcl) \
 	$(HANDOFF_PIPE)/mc_pipe.lef $(HANDOFF_PIPE)/mc_pipe_$(1).lib $(if $(filter TT,$(1)),$(HANDOFF_PIPE_POWER))
+handoff_inputs_bevel_mc_eco = $(call handoff_inputs_bevel_mc,$(1))
 
 # handoff_corner: level, corner
 handoff_corner = $(call handoff_layout,$(HANDOFF_ENV_$(1)) CORNER=$(2) LIBS="$(call handoff_libs_$(1),$(2))",\
@@ -31,27 +38,26 @@ handoff_corner = $(call handoff_layout,$(HANDOFF_ENV_$(1)) CORNER=$(2) LIBS="$(c
 
 # Sessions of a level: parasitics, constraints and setup at SS, then hold at FF and drop at TT on the same
 # parasitics, and the pin order
-# handoff_sessions: level
+# handoff_sessions: level, design
 define handoff_sessions
-$(addprefix $(HANDOFF_BUILD)/$(1)/,$(1)_SS.spef $(1)_func.sdc $(1)_shift.sdc $(addprefix reports/,$(HANDOFF_REPORTS_SS))) &: \
-		$(HANDOFF_BUILD)/$(1)/$(1).odb $(call handoff_inputs_$(1),SS) $(call handoff_content,flow/handoff/corner.tcl)
+$(addprefix $(HANDOFF_BUILD)/$(1)/,$(2)_SS.spef $(2)_func.sdc $(2)_shift.sdc $(addprefix reports/,$(HANDOFF_REPORTS_SS))) &: \
+		$(HANDOFF_BUILD)/$(1)/$(2).odb $(call handoff_inputs_$(1),SS) $(call handoff_content,flow/handoff/corner.tcl)
 	$$(call handoff_corner,$(1),SS)
 
 $(addprefix $(HANDOFF_BUILD)/$(1)/reports/,$(HANDOFF_REPORTS_FF)) &: \
-		$(HANDOFF_BUILD)/$(1)/$(1)_SS.spef $(call handoff_inputs_$(1),FF) $(call handoff_content,flow/handoff/corner.tcl)
+		$(HANDOFF_BUILD)/$(1)/$(2)_SS.spef $(call handoff_inputs_$(1),FF) $(call handoff_content,flow/handoff/corner.tcl)
 	$$(call handoff_corner,$(1),FF)
 
 $(addprefix $(HANDOFF_BUILD)/$(1)/reports/,$(HANDOFF_REPORTS_TT)) &: \
-		$(HANDOFF_BUILD)/$(1)/$(1)_SS.spef $(call handoff_inputs_$(1),TT) $(call handoff_content,flow/handoff/corner.tcl)
+		$(HANDOFF_BUILD)/$(1)/$(2)_SS.spef $(call handoff_inputs_$(1),TT) $(call handoff_content,flow/handoff/corner.tcl)
 	$$(call handoff_corner,$(1),TT)
 
-$(HANDOFF_BUILD)/$(1)/$(1).pin_order: $(HANDOFF_BUILD)/$(1)/$(1).odb $(call handoff_content,flow/handoff/pins.tcl flow/handoff/pin_order.tcl) \
-		$(if $(filter bevel_mc,$(1)),$(HANDOFF_PIPE)/mc_pipe.lef)
+$(HANDOFF_BUILD)/$(1)/$(2).pin_order: $(HANDOFF_BUILD)/$(1)/$(2).odb $(call handoff_content,flow/handoff/pins.tcl flow/handoff/pin_order.tcl) \
+		$(if $(filter bevel_mc,$(2)),$(HANDOFF_PIPE)/mc_pipe.lef)
 	$$(call handoff_layout,$$(HANDOFF_ENV_$(1)),$(HANDOFF_BUILD)/$(1)/logs/pins,flow/handoff/pins.tcl)
 endef
 
-$(eval $(call handoff_sessions,mc_pipe))
-$(eval $(call handoff_sessions,bevel_mc))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sessions,$(level),$(HANDOFF_DESIGN_$(level)))))
 
 # Partition views, as the top was built against them
 # They must come from the routed database, which their session names in its log.
@@ -65,12 +71,18 @@ $(HANDOFF_PIPE)/mc_pipe.lef: $(HANDOFF_PIPE)/mc_pipe_SS.lib FORCE
 	$(call handoff_copy,$(PIPE_BUILD)/views/mc_pipe.lef)
 
 # Top views, one corner a session
-$(HANDOFF_TOP)/bevel_mc_%.lib: $(HANDOFF_TOP)/bevel_mc.odb $(HANDOFF_TOP)/views/func.sdc $(HANDOFF_PIPE)/mc_pipe_%.lib \
+# handoff_top_views: level
+define handoff_top_views
+$(HANDOFF_BUILD)/$(1)/bevel_mc_%.lib: $(HANDOFF_BUILD)/$(1)/bevel_mc.odb $(HANDOFF_BUILD)/$(1)/views/func.sdc $(HANDOFF_PIPE)/mc_pipe_%.lib \
 		$(HANDOFF_PIPE)/mc_pipe.lef $(call handoff_content,flow/handoff/views.tcl)
-	$(call handoff_layout,$(HANDOFF_ENV_bevel_mc) CORNER=$* LIBS="$(call handoff_libs_bevel_mc,$*)",\
-	    $(HANDOFF_TOP)/logs/views_$*,flow/handoff/views.tcl)
+	$$(call handoff_layout,$$(HANDOFF_ENV_$(1)) CORNER=$$* LIBS="$$(call handoff_libs_$(1),$$*)",\
+	    $(HANDOFF_BUILD)/$(1)/logs/views_$$*,flow/handoff/views.tcl)
 
-$(HANDOFF_TOP)/bevel_mc.lef: $(HANDOFF_TOP)/bevel_mc_SS.lib
+$(HANDOFF_BUILD)/$(1)/bevel_mc.lef: $(HANDOFF_BUILD)/$(1)/bevel_mc_SS.lib
+endef
+
+$(eval $(call handoff_top_views,bevel_mc))
+$(eval $(call handoff_top_views,bevel_mc_eco))
 
 # Check that the hand-off refuses bad inputs
 # Each case must fail with the message given. The pin order case needs the partition's hand-off first, and
@@ -123,3 +135,31 @@ handoff-faults: $(HANDOFF_PIPE)/mc_pipe.pin_order
 	@echo "Hand-off faults: every check refused its bad input"
 
 .PHONY: handoff-faults
+
+# Check that the hand-off of release 1.1 refuses bad inputs
+# The pin order case needs the ECO's pin order first. The dates of the other cases run from the ECO's
+# database, through the release's mark eco.done and the GDS, to the DEF, so that only the pair under test is
+# out of order.
+HANDOFF_ECO_FAULTS = $(HANDOFF_BUILD)/faults_eco
+
+handoff-eco-faults: HANDOFF_FAULTS = $(HANDOFF_ECO_FAULTS)
+handoff-eco-faults: $(HANDOFF_ECO)/bevel_mc.pin_order
+	@rm -rf $(HANDOFF_FAULTS)
+	@mkdir -p $(HANDOFF_FAULTS)/pin_order $(HANDOFF_FAULTS)/release $(HANDOFF_FAULTS)/eco
+	@awk 'NR == 6 {held = $$0; next} {print} NR == 7 {print held}' $(PIN_ORDER_DIR)/bevel_mc.pin_order \
+	    > $(HANDOFF_FAULTS)/pin_order/bevel_mc.pin_order
+	$(call handoff_expect_failure,eco_pin_order,\
+	    $(MAKE) PIN_ORDER_DIR=$(HANDOFF_FAULTS)/pin_order check-pin-order-eco,is not the layout's)
+	@touch -d '3 minutes ago' $(HANDOFF_FAULTS)/eco/final.odb
+	@touch -d '2 minutes ago' $(HANDOFF_FAULTS)/release/eco.done
+	@touch -d '1 minute ago' $(HANDOFF_FAULTS)/eco/final.gds
+	@touch $(HANDOFF_FAULTS)/eco/final.def
+	$(call handoff_expect_failure,eco_before_release,\
+	    $(MAKE) HANDOFF_BUILD=$(HANDOFF_FAULTS)/out ECO_BUILD=$(HANDOFF_FAULTS)/eco TOP_BUILD=$(HANDOFF_FAULTS)/release \
+	    $(HANDOFF_FAULTS)/out/bevel_mc_eco/bevel_mc.odb,final.odb is missing or not newer than $(HANDOFF_FAULTS)/release/eco.done)
+	$(call handoff_expect_failure,eco_stale_gds,\
+	    $(MAKE) HANDOFF_BUILD=$(HANDOFF_FAULTS)/out ECO_BUILD=$(HANDOFF_FAULTS)/eco TOP_BUILD=$(HANDOFF_FAULTS)/release \
+	    $(HANDOFF_FAULTS)/out/bevel_mc_eco/bevel_mc.gds,final.gds is missing or not newer than $(HANDOFF_FAULTS)/eco/final.def)
+	@echo "Hand-off faults of release 1.1: every check refused its bad input"
+
+.PHONY: handoff-eco-faults

@@ -26,6 +26,6 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the own checks"
 	@echo "make flat-timing   both levels timed flat at every corner (after sign-off)"
-	@echo "make handoff   both levels' hand-off files and reports in build/handoff (after sign-off)"
+	@echo "make handoff   hand-off of both levels and of release 1.1's top in build/handoff (after sign-off)"
 	@echo "make pin-order     rewrite the committed pin order files from the routed layouts"
 .PHONY: help

@@ -266,3 +266,82 @@ cases, each taken to its cause.
      - medium
      - It was run from a fresh clone at the release commit.
      - the release run, recorded in the run records.
+   * - 25
+     - The register port of release 1.0 can start a request with ``core_up`` low. An access taken after
+       ``hresetn`` abandoned a request waits in the issue state for that request's acknowledge. When two core
+       resets come close together, the acknowledge can arrive only after the bus side has closed its clear
+       between its two answers, and the slave then starts into that window. The quiet time keeps the core
+       from executing it, and the access gets ERROR (seed 62 of ``make port-bench``).
+     - medium
+     - Release 1.0's RTL is locked, so the miss stays listed for it. Release 1.1's slave answers ERROR in the
+       issue state while ``core_up`` is low.
+     - ``make port-bench`` (fails on release 1.0, 36 of 200 seeds) and ``make port-bench-eco`` (passes).
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1, which makes the register port serve an access right after a core reset as an ECO on
+the signed-off top, was reviewed in the same way, against the requirements, the plan and the released RTL and
+documents of the register port and its crossing. Four faults were shown, numbered as in that review. The
+top-bench runs named below are those of the release 1.1 configuration (``designs/bevel_mc_eco.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - A short ``rst_n`` pulse (low for 0 to 2.9 ns with ``hclk`` at 400 MHz). ``core_up`` has not fallen by the
+       first ``hclk`` edge after the release, so an access taken there starts into a core that still follows
+       the request toggle and gets ERROR, although release 1.1 promises to serve it. A second reset during a
+       held access that is shorter than the decision wait lets the access run with OKAY.
+     - high
+     - ``rst_n`` must stay low for at least nine ``hclk`` periods (L\ :sub:`min` = 9 T\ :sub:`hclk` -
+       T\ :sub:`clk`, derived in the specification). The slave counts a core reset only when it has seen the
+       down flag for 8 samples in a row and refuses a held access after a reset that it did not count, so an
+       access right after a pulse shorter than 6 T\ :sub:`hclk` - 4 T\ :sub:`clk` gets ERROR. The integration
+       notes state both.
+     - ``reset_access`` (first ``hclk`` cycle after a pulse of nine ``hclk`` periods at eight phases, OKAY and the
+       right data; a second such pulse during a held write, ERROR and the write dropped) and ``short_reset``
+       (pulses below 6 T\ :sub:`hclk` - 4 T\ :sub:`clk`, ERROR, no replay), at ``hclk`` 2.5 ns and 13.635 ns;
+       ``make port-bench-eco`` over 200 seeds of clock ratios.
+   * - 15
+     - Wait bound at the wrong ratio. In ``hclk`` cycles the window is about 13 at a fifteenth of ``clk`` but
+       about 34 at 400 MHz, and the held access still has its own crossing after ``core_up`` (about 6
+       ``hclk`` and 5 ``clk`` cycles), so about 42 wait states at the nominal clocks. A bound derived at the
+       slowest ``hclk`` fails the bench at the nominal clocks.
+     - medium
+     - The specification gives each bound as a formula that includes the access's own crossing: at most
+       13 + floor(76 T\ :sub:`clk` / T\ :sub:`hclk`) wait states, 40 at the nominal clocks and 18 (245 ns) at
+       the slowest ``hclk``, and 8 wait states before ERROR while ``rst_n`` stays low. The integration notes
+       state that the held wait exceeds the usual 16 wait states and why that is accepted.
+     - the bench's assertion of the largest held wait on every access, in the runs at ``hclk`` 2.5 ns and
+       13.635 ns (largest seen 34 and 14 wait states); ``make port-bench-eco``, whose bound follows each seed's
+       clocks.
+   * - 16
+     - The ECO's ``[frozen]`` check as first planned. Synthesizing the changed registers' cones again removes
+       cells of release 1.0, and registers taken from the new synthesis would replace the ``hclk`` chain's scan
+       flops and clock sinks, so the placement and clock-tree checks fail, while leaving the old cells in place
+       leaves dead logic.
+     - medium
+     - Every register of release 1.0 keeps its instance, scan flop and chain position. The ECO builds the
+       changed registers' cones again and drives their D pins from them, removes the gates of release 1.0 that
+       then drive nothing and lists them under ``except`` with a reason, and appends the new registers as scan
+       flops to the ``hclk`` chain. The ECO's configuration has goals on the cells added and removed and the nets
+       rerouted.
+     - the ECO's sign-off run (``frozen``, ``equiv``, ``rtl``, ``goals``); ``make scan-shift-top`` on the ECO's
+       netlist through chain 36 with its new length.
+   * - 17
+     - An ``ID`` read in the first ``hclk`` cycle after ``rst_n`` rises, as the bring-up sequence of the
+       integration notes does, still gets ERROR, because the slave tests ``core_up`` before it decodes the
+       address.
+     - medium
+     - ``ID`` and unmapped addresses are answered at once with OKAY whatever the state of the core, and the
+       bring-up sequence reads ``ID`` at any time.
+     - ``reset_access`` (``ID`` during a long core reset and in the first cycle after its release, no wait
+       state), ``core_reset`` and ``registers``; the bench's response check on every ``ID`` and unmapped access;
+       ``make port-bench-eco``.

@@ -3,7 +3,10 @@ Integration notes
 
 Bevel-MC is delivered as a hardened top level, ``bevel_mc``, that contains eight placed copies of the
 hardened partition ``mc_pipe``. You integrate the top as one macro, with the views that ``make handoff``
-writes (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the pin orders).
+writes (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the pin orders). The views of release 1.1
+are in ``build/handoff/bevel_mc_eco`` and have the same file and cell names as those of release 1.0 in
+``build/handoff/bevel_mc``. The ECO's sign-off holds its ports, pins, pin order and outline to those of
+release 1.0, and the hand-off checks its pin order against the committed one.
 
 Clocks
 ------
@@ -251,10 +254,11 @@ the chains at 10 ns with a quarter period outside the block at every scan port.
    * - 36
      - top chain
      - ``hclk``
-     - 90
-     - true
+     - 90 in release 1.0, 101 in release 1.1
+     - true in release 1.0, inverted in release 1.1
 
-A pipe's chains pass through the top with buffers only, and so do the top's own chains. Each chain has one inversion per flop and no
+Release 1.1 appends its 11 new registers of the register port to the end of chain 36, which then ends on
+``u_ahb_slave.hold_count[1]``. A pipe's chains pass through the top with buffers only, and so do the top's own chains. Each chain has one inversion per flop and no
 inverter on its path, so an even length delivers the data true and an odd length inverted. The scan shift
 check (``make scan-shift-pipe``, ``make scan-shift-top``) traces every chain through the routed netlists and
 reports its length and polarity.

@@ -10,7 +10,8 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # top's function checks are the longest step, and their mutants gain the most from threads, so they get a
 # lane of their own with the most.
 CI_TOP_LANE := top-function
-CI_CHECK_LANE := pipe-function handshake-bench handshake-bench-fault handshake-bench-short reset-proof model-tests top-early
+CI_CHECK_LANE := pipe-function handshake-bench handshake-bench-fault handshake-bench-short reset-proof model-tests \
+	eco-function handshake-bench-eco handshake-bench-short-eco port-bench-eco top-early
 CI_FLOW_LANE := pipe-global pipe-equivalence pipe-place pipe-views top-synth pipe-early top-equivalence \
 	check-floorplan-pipe pipe-flow-faults
 CI_STEPS := $(CI_CHECK_LANE) $(CI_TOP_LANE) $(CI_FLOW_LANE)
@@ -98,6 +99,23 @@ ci-reset-proof:
 
 ci-model-tests:
 	$(call ci_step,model-tests,reference model tests,,python3 -m pytest -q model/tests)
+
+# Release 1.1: the ECO's own configuration on the patched RTL and testbench, and the crossing and port
+# benches on the patched RTL
+ci-eco-function:
+	$(call ci_step,eco-function,release 1.1 function checks,,\
+	    $(CI_CHECK_MAKE) eco-sources && \
+	    signoff run signoff/bevel_mc_eco.toml -j $(CI_CHECK_THREADS) --only lock,design,bench --out $(CI_OUT)/bevel_mc_eco_function)
+
+ci-handshake-bench-eco:
+	$(call ci_step,handshake-bench-eco,register crossing of release 1.1 under resets,eco-function,$(CI_CHECK_MAKE) handshake-bench-eco)
+
+ci-handshake-bench-short-eco:
+	$(call ci_step,handshake-bench-short-eco,register crossing of release 1.1 with a short quiet time,eco-function,\
+	    $(CI_CHECK_MAKE) handshake-bench-short-eco)
+
+ci-port-bench-eco:
+	$(call ci_step,port-bench-eco,register port of release 1.1 under core resets,eco-function,$(CI_CHECK_MAKE) port-bench-eco)
 
 ci-top-early: | ci-top-synth
 	$(call ci_step,top-early,early sign-off of the synthesized top,top-synth,\

@@ -1,11 +1,23 @@
-# Hand-off of both levels
+# Hand-off of the partition, the top and the top's ECO
 
 # Variables here are recursive, because this file is read before the partition's settings. Targets are
 # named from these variables only, and the levels' own paths are read in recipes.
 HANDOFF_BUILD = build/handoff
 HANDOFF_PIPE = $(HANDOFF_BUILD)/mc_pipe
 HANDOFF_TOP = $(HANDOFF_BUILD)/bevel_mc
+HANDOFF_ECO = $(HANDOFF_BUILD)/bevel_mc_eco
 HANDOFF_CORNERS = SS TT FF
+
+# Design and routed database of each level
+# Release 1.1 is the top's own module after an ECO, so its files keep the module's name in a folder of their
+# own, like the cells in its views, and chip integration can take either folder as it is.
+HANDOFF_LEVELS = mc_pipe bevel_mc bevel_mc_eco
+HANDOFF_DESIGN_mc_pipe = mc_pipe
+HANDOFF_DESIGN_bevel_mc = bevel_mc
+HANDOFF_DESIGN_bevel_mc_eco = bevel_mc
+HANDOFF_SOURCE_mc_pipe = $(PIPE_ROUTED)
+HANDOFF_SOURCE_bevel_mc = $(TOP_FINAL)
+HANDOFF_SOURCE_bevel_mc_eco = $(ECO_FINAL)
 
 # At most four threads a session and two sessions at once
 HANDOFF_THREADS = 4
@@ -37,8 +49,8 @@ PIN_ORDER_DIR = doc/pin_order
 HANDOFF_FAULTS = $(HANDOFF_BUILD)/faults
 
 # Files and reports of a level: level
-handoff_files = $(addprefix $(HANDOFF_BUILD)/$(1)/,$(1).odb $(1).def $(1).gds $(1).v $(1).lef $(1).pin_order \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc)
+handoff_files = $(addprefix $(HANDOFF_BUILD)/$(1)/$(HANDOFF_DESIGN_$(1)),.odb .def .gds .v .lef .pin_order \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) _func.sdc _shift.sdc)
 handoff_reports = $(addprefix $(HANDOFF_BUILD)/$(1)/reports/,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS_$(corner))))
 
 # Reports of each corner's session
@@ -71,43 +83,46 @@ $(HANDOFF_PIPE)/mc_pipe.gds: FORCE
 	$(call handoff_after,$(PIPE_BUILD)/final.gds,$(PIPE_ROUTED_DEF))
 	$(call handoff_copy,$(PIPE_BUILD)/final.gds)
 
-# Top: the final stage's files as the hold ECO rewrote them, which it marks by eco.done
-$(HANDOFF_TOP)/bevel_mc.odb: FORCE
-	$(call handoff_after,$(TOP_ECO_DONE),$(TOP_FINAL))
-	$(call handoff_copy,$(TOP_FINAL))
+# Top levels: the final database, DEF, netlist and GDS of each release
+# Release 1.0's files are those that the hold ECO rewrote, so they must be older than its mark eco.done.
+# Release 1.1's ECO starts from them, so its files must be newer than that mark. A GDS must be newer than its
+# DEF.
+HANDOFF_FROM_bevel_mc.odb = $(TOP_FINAL)
+HANDOFF_FROM_bevel_mc.def = $(TOP_FINAL_DEF)
+HANDOFF_FROM_bevel_mc.v = $(TOP_BUILD)/final.v
+HANDOFF_FROM_bevel_mc.gds = $(TOP_GDS)
+HANDOFF_FROM_bevel_mc_eco.odb = $(ECO_FINAL)
+HANDOFF_FROM_bevel_mc_eco.def = $(ECO_FINAL_DEF)
+HANDOFF_FROM_bevel_mc_eco.v = $(ECO_BUILD)/final.v
+HANDOFF_FROM_bevel_mc_eco.gds = $(ECO_GDS)
+HANDOFF_OLDER_THAN_bevel_mc = $(TOP_ECO_DONE)
+HANDOFF_NEWER_THAN_bevel_mc_eco = $(TOP_ECO_DONE)
 
-$(HANDOFF_TOP)/bevel_mc.def: FORCE
-	$(call handoff_after,$(TOP_ECO_DONE),$(TOP_FINAL_DEF))
-	$(call handoff_copy,$(TOP_FINAL_DEF))
+# handoff_top_layout: level
+define handoff_top_layout
+$(addprefix $(HANDOFF_BUILD)/$(1)/bevel_mc.,odb def v gds): $(HANDOFF_BUILD)/$(1)/bevel_mc.%: FORCE
+	$$(if $$(HANDOFF_OLDER_THAN_$(1)),$$(call handoff_after,$$(HANDOFF_OLDER_THAN_$(1)),$$(HANDOFF_FROM_$(1).$$*)))
+	$$(if $$(HANDOFF_NEWER_THAN_$(1)),$$(call handoff_after,$$(HANDOFF_FROM_$(1).$$*),$$(HANDOFF_NEWER_THAN_$(1))))
+	$$(if $$(filter gds,$$*),$$(call handoff_after,$$(HANDOFF_FROM_$(1).gds),$$(HANDOFF_FROM_$(1).def)))
+	$$(call handoff_copy,$$(HANDOFF_FROM_$(1).$$*))
+endef
 
-$(HANDOFF_TOP)/bevel_mc.v: FORCE
-	$(call handoff_after,$(TOP_ECO_DONE),$(TOP_BUILD)/final.v)
-	$(call handoff_copy,$(TOP_BUILD)/final.v)
-
-$(HANDOFF_TOP)/bevel_mc.gds: FORCE
-	$(call handoff_after,$(TOP_ECO_DONE),$(TOP_GDS))
-	$(call handoff_after,$(TOP_GDS),$(TOP_FINAL_DEF))
-	$(call handoff_copy,$(TOP_GDS))
+$(eval $(call handoff_top_layout,bevel_mc))
+$(eval $(call handoff_top_layout,bevel_mc_eco))
 
 # Functional constraints of the top's views, without outside drivers
-$(HANDOFF_TOP)/views/func.sdc: FORCE
+$(HANDOFF_TOP)/views/func.sdc $(HANDOFF_ECO)/views/func.sdc: FORCE
 	@mkdir -p $(@D)
 	@grep -v '^[[:space:]]*set_driving_cell[[:space:]]' $(TOP_SDC) > $@.new
 	@if grep -n set_driving_cell $@.new; then echo "handoff: $(TOP_SDC) still drives the ports"; rm $@.new; exit 1; fi
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# Parasitics of the typical and fast corners
-# The kit has one set of extraction rules, so every corner carries the slow corner's extraction.
-$(HANDOFF_PIPE)/mc_pipe_TT.spef $(HANDOFF_PIPE)/mc_pipe_FF.spef: $(HANDOFF_PIPE)/mc_pipe_SS.spef
-	cp $< $@
-
-$(HANDOFF_TOP)/bevel_mc_TT.spef $(HANDOFF_TOP)/bevel_mc_FF.spef: $(HANDOFF_TOP)/bevel_mc_SS.spef
-	cp $< $@
-
 # Manifest of a level: size and checksum of each file
 # handoff_manifest: level, source database
+HANDOFF_NOTE_bevel_mc_eco = "This is release 1.1, an ECO on the top of release 1.0 in ../bevel_mc, with the partition" \
+	"in ../mc_pipe. Its pin order equals doc/pin_order/bevel_mc.pin_order but for the line that names the database."
 handoff_manifest = { \
-	echo "$(1) hand-off from $(2)"; \
+	echo "$(1) hand-off from $(2)";$(if $(HANDOFF_NOTE_$(1)), printf '%s\n' $(HANDOFF_NOTE_$(1));) \
 	echo "The SPEF files of SS, TT and FF hold one extraction, because the kit has one set of extraction rules,"; \
 	echo "so the corners share their RC. Reports are in reports/."; \
 	echo; \
@@ -115,24 +130,18 @@ handoff_manifest = { \
 	    printf '%12d  %s\n' "$$(stat -c %s $$file)" "$$(sha256sum $$file)"; done; \
 	} > $@
 
-$(HANDOFF_PIPE)/manifest.txt: $(call handoff_files,mc_pipe) $(call handoff_reports,mc_pipe)
-	$(call handoff_manifest,mc_pipe,$(PIPE_ROUTED))
-
-$(HANDOFF_TOP)/manifest.txt: $(call handoff_files,bevel_mc) $(call handoff_reports,bevel_mc)
-	$(call handoff_manifest,bevel_mc,$(TOP_FINAL))
-
 # Check that the committed pin order equals the signed-off layout's
+# The ECO must keep the pins of release 1.0, so its pin order is held to the committed file of the top, all
+# but the first line, which names the database that it was written from.
 # check_pin_order: level
-check_pin_order = diff -u $(PIN_ORDER_DIR)/$(1).pin_order $(HANDOFF_BUILD)/$(1)/$(1).pin_order || \
-	{ echo "pin order: $(PIN_ORDER_DIR)/$(1).pin_order is not the layout's; run make pin-order and commit it"; exit 1; }
-
-check-pin-order-pipe: $(HANDOFF_PIPE)/mc_pipe.pin_order
-	@$(call check_pin_order,mc_pipe)
-	@echo "pin order: $(PIN_ORDER_DIR)/mc_pipe.pin_order matches the routed partition"
-
-check-pin-order-top: $(HANDOFF_TOP)/bevel_mc.pin_order
-	@$(call check_pin_order,bevel_mc)
-	@echo "pin order: $(PIN_ORDER_DIR)/bevel_mc.pin_order matches the routed top"
+HANDOFF_PIN_ORDER_FIX = run make pin-order and commit it
+HANDOFF_PIN_ORDER_FIX_bevel_mc_eco = the ECO must keep the pins of release 1.0
+HANDOFF_PIN_ORDER_DIFF = -u
+HANDOFF_PIN_ORDER_DIFF_bevel_mc_eco = -u -I '^\# Generated by flow/handoff/pin_order.tcl from '
+check_pin_order = diff $(or $(HANDOFF_PIN_ORDER_DIFF_$(1)),$(HANDOFF_PIN_ORDER_DIFF)) \
+	$(PIN_ORDER_DIR)/$(HANDOFF_DESIGN_$(1)).pin_order $(HANDOFF_BUILD)/$(1)/$(HANDOFF_DESIGN_$(1)).pin_order || \
+	{ echo "pin order: $(PIN_ORDER_DIR)/$(HANDOFF_DESIGN_$(1)).pin_order is not the layout's; \
+	$(or $(HANDOFF_PIN_ORDER_FIX_$(1)),$(HANDOFF_PIN_ORDER_FIX))"; exit 1; }
 
 # Write the committed pin order files again from the signed-off layouts
 pin-order-pipe: $(HANDOFF_PIPE)/mc_pipe.pin_order
@@ -146,24 +155,39 @@ pin-order-top: $(HANDOFF_TOP)/bevel_mc.pin_order
 pin-order:
 	$(MAKE) -j $(HANDOFF_SESSIONS) pin-order-pipe pin-order-top
 
-# Hand-off of each level and of both
+# Hand-off of each level
 # The manifest is written last and only when every file and report is made, so a hand-off without one is
-# incomplete. Both levels go on after a failure of the other, so that one missing layout leaves the other's
-# hand-off whole.
-handoff-pipe-files: $(HANDOFF_PIPE)/manifest.txt check-pin-order-pipe
-handoff-top-files: $(HANDOFF_TOP)/manifest.txt check-pin-order-top
+# incomplete. The parasitics of the typical and fast corners are copies of the slow corner's, because the kit
+# has one set of extraction rules.
+# handoff_level: target name, level, what its pin order is checked against
+define handoff_level
+$(addprefix $(HANDOFF_BUILD)/$(2)/$(HANDOFF_DESIGN_$(2)),_TT.spef _FF.spef): $(HANDOFF_BUILD)/$(2)/$(HANDOFF_DESIGN_$(2))_SS.spef
+	cp $$< $$@
 
-handoff-pipe:
-	rm -f $(HANDOFF_PIPE)/manifest.txt
-	$(MAKE) -j $(HANDOFF_SESSIONS) handoff-pipe-files
+$(HANDOFF_BUILD)/$(2)/manifest.txt: $(call handoff_files,$(2)) $(call handoff_reports,$(2))
+	$$(call handoff_manifest,$(2),$$(HANDOFF_SOURCE_$(2)))
 
-handoff-top:
-	rm -f $(HANDOFF_TOP)/manifest.txt
-	$(MAKE) -j $(HANDOFF_SESSIONS) handoff-top-files
+check-pin-order-$(1): $(HANDOFF_BUILD)/$(2)/$(HANDOFF_DESIGN_$(2)).pin_order
+	@$$(call check_pin_order,$(2))
+	@echo "pin order: $$(PIN_ORDER_DIR)/$(HANDOFF_DESIGN_$(2)).pin_order matches the routed $(3)"
 
+handoff-$(1)-files: $(HANDOFF_BUILD)/$(2)/manifest.txt check-pin-order-$(1)
+
+handoff-$(1):
+	rm -f $(HANDOFF_BUILD)/$(2)/manifest.txt
+	$$(MAKE) -j $$(HANDOFF_SESSIONS) handoff-$(1)-files
+
+.PHONY: check-pin-order-$(1) handoff-$(1)-files handoff-$(1)
+endef
+
+$(eval $(call handoff_level,pipe,mc_pipe,partition))
+$(eval $(call handoff_level,top,bevel_mc,top))
+$(eval $(call handoff_level,eco,bevel_mc_eco,top of release 1.1))
+
+# Hand-off of all three
+# Every level goes on after a failure of another, so that one missing layout leaves the others' hand-offs whole.
 handoff:
-	rm -f $(HANDOFF_PIPE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
-	$(MAKE) -k -j $(HANDOFF_SESSIONS) handoff-pipe-files handoff-top-files
+	rm -f $(HANDOFF_PIPE)/manifest.txt $(HANDOFF_TOP)/manifest.txt $(HANDOFF_ECO)/manifest.txt
+	$(MAKE) -k -j $(HANDOFF_SESSIONS) handoff-pipe-files handoff-top-files handoff-eco-files
 
-.PHONY: check-pin-order-pipe check-pin-order-top pin-order-pipe pin-order-top pin-order \
-	handoff-pipe-files handoff-top-files handoff-pipe handoff-top handoff
+.PHONY: pin-order-pipe pin-order-top pin-order handoff

@@ -1,12 +1,19 @@
-# Sign-off of both levels
+# Sign-off of release 1.0 and of its ECO, release 1.1
 # The partition's layout and views come first. Its sign-off run then goes side by side with the top's layout,
-# which reads only the views, and the top's final stage is followed by its hold ECO. The top's run comes last,
-# because its levels check reads the partition's run. The project's own checks read both runs' netlists and
-# parasitics, so they follow, side by side, and each is run even when another fails.
+# which reads only the views, and the top's final stage is followed by its hold ECO and then by the ECO of
+# release 1.1. The two tops' runs come next, side by side, because their levels checks read the partition's
+# run. The project's own checks read the runs' netlists and parasitics, so they follow, side by side, and
+# each is run even when another fails.
 
 PIPE_SIGNOFF_JOBS = 6
 TOP_SIGNOFF_JOBS = 12
 SIGNOFF_CHECK_JOBS = 3
+SIGNOFF_BOTH_CHECK_JOBS = 6
+
+# Jobs of each top's run while the two run side by side
+# The deck check takes most of a top's run and keeps one job busy for each window, so two runs of 8 jobs
+# share the cores about evenly.
+SIGNOFF_PAIR_JOBS = 8
 
 # SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv, for a run of a changed layout
 # whose figures are to become the record. Without it, the record check holds each run to the last record.
@@ -29,9 +36,40 @@ signoff-top: signoff-top-layout
 signoff-checks: scan-shift-pipe scan-shift-top four-state-pipe four-state-top slvt-pipe slvt-top \
 	check-floorplan handshake-bench handshake-bench-short flat-timing
 
+# Release 1.1: the ECO on the top's final layout, its run, and the own checks on the ECO'd top
+signoff-eco-layout: signoff-top-layout
+	$(MAKE) eco-layout eco-gds
+
+signoff-eco: signoff-eco-layout
+	signoff run signoff/bevel_mc_eco.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+signoff-top-pair-run:
+	signoff run signoff/bevel_mc.toml -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_RECORD)
+
+signoff-eco-pair-run:
+	signoff run signoff/bevel_mc_eco.toml -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_RECORD)
+
+# The checks of release 1.0 run again with their inputs and folders pointed at the ECO's files and run, and
+# the crossing and port benches run on the patched RTL.
+ECO_CHECKS_BUILD = build/checks_eco
+ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) FLAT_BUILD=build/flat_eco \
+	SCAN_SHIFT_TOP_NETLIST=$(ECO_BUILD)/final.v SCAN_SHIFT_TOP_CHAINS=$(ECO_BUILD)/scan_chains.txt \
+	FOUR_STATE_TOP_NETLIST=$(ECO_SYNTH) SLVT_TOP_DEF=$(ECO_FINAL_DEF) \
+	FLAT_TOP_NETLIST=build/signoff/bevel_mc_eco/layout/final.v FLAT_TOP_PARASITICS=build/signoff/bevel_mc_eco/parasitics
+
+signoff-eco-checks:
+	$(MAKE) $(ECO_CHECK_SETTINGS) scan-shift-top four-state-top slvt-top \
+	    check-floorplan-eco flat-timing eco-equivalence-final handshake-bench-eco handshake-bench-short-eco \
+	    port-bench-eco
+
+# Floorplan targets of the ECO'd top, on its final layout
+check-floorplan-eco: $(ECO_FINAL_DEF)
+	python3 tests/check_floorplan.py top $(ECO_FINAL_DEF) $(FLOORPLAN_CHECK_TOP)
+
 signoff:
 	$(MAKE) pipe-gds pipe-views
-	$(MAKE) -j 2 signoff-pipe-run signoff-top-layout
-	signoff run signoff/bevel_mc.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-checks
-.PHONY: signoff signoff-pipe signoff-pipe-run signoff-top signoff-top-layout signoff-checks
+	$(MAKE) -j 2 signoff-pipe-run signoff-eco-layout
+	$(MAKE) -j 2 signoff-top-pair-run signoff-eco-pair-run
+	$(MAKE) -k -j $(SIGNOFF_BOTH_CHECK_JOBS) signoff-checks signoff-eco-checks
+.PHONY: signoff signoff-pipe signoff-pipe-run signoff-top signoff-top-layout signoff-checks signoff-eco-layout \
+	signoff-eco signoff-top-pair-run signoff-eco-pair-run signoff-eco-checks check-floorplan-eco

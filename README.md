@@ -131,7 +131,7 @@ can be a link to a cache folder.
 |---|---|
 | `make ci` | the checks of every landing in three lanes side by side (the test command; `.ci/run` calls it) |
 | `make signoff` | both levels from a clean checkout to GDS, the top's hold ECO, both whole sign-off runs, then the own checks (`SIGNOFF_RECORD=--record` records the figures of a changed layout) |
-| `make handoff` | the hand-off of both levels from the signed-off layouts, listed below |
+| `make handoff` | the hand-off of both levels and of release 1.1's top from the signed-off layouts, listed below (`make handoff-pipe`, `handoff-top` and `handoff-eco` make one level) |
 | `make pin-order` | the committed pin order files written again from the routed layouts |
 | `make pipe-route`, `make pipe-gds`, `make pipe-views` | the partition from RTL to a routed database, its GDS and its LEF and Liberty views |
 | `make top-place`, `make top-cts`, `make top-grt` | the top level through placement, clock tree and global route |
@@ -148,6 +148,12 @@ the `func` and `shift` modes, the pin order, and in `reports/` the setup reports
 FF of both modes with their worst paths, the power at TT and the static drop of each rail. None of these
 files is committed; the pin orders are committed in `doc/pin_order` and `make handoff` fails if the
 layout's differ.
+
+Release 1.1's top, the ECO on the top of release 1.0, gets the same files and reports in
+`build/handoff/bevel_mc_eco`, with the partition of `build/handoff/mc_pipe`. Its files keep the module's
+name (`bevel_mc.gds`, `bevel_mc_SS.lib` and so on), as do the cells in its views, so you can take either
+top's folder as it is. Its manifest names the release. The ECO must not move a pin, so its pin order must
+equal `doc/pin_order/bevel_mc.pin_order` in every line but the first, which names the database.
 
 Every stage depends on the content of its inputs, not their dates, so a stage is redone only when a file
 that it reads has changed.

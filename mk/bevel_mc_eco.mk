@@ -66,3 +66,11 @@ eco-cones-fault: $(ECO_SYNTH) $(TOP_SYNTH)
 	    echo "Fault renamed: the comparison failed for another reason"; tail -3 $(ECO_BUILD)/cones_fault/run.log; exit 1; }
 	@echo "Fault renamed: stopped as expected: `grep -m1 FAIL $(ECO_BUILD)/cones_fault/run.log`"
 .PHONY: eco-cones-fault
+
+# Picture of the patch: cells added and removed over the kept layout around them
+$(ECO_BUILD)/eco.png: $(call content,flow/bevel_mc_eco/image.py) $(ECO_FINAL_DEF)
+	$(PYTHON_EXE) flow/bevel_mc_eco/image.py --start $(ECO_START_DEF) --final $(ECO_FINAL_DEF) \
+	    $(addprefix --lef ,$(TOP_CELL_LEFS) $(TOP_PIPE_LEF)) --width 1200 --out $@
+
+eco-image: $(ECO_BUILD)/eco.png
+.PHONY: eco-image

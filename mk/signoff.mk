@@ -15,9 +15,11 @@ SIGNOFF_BOTH_CHECK_JOBS = 6
 # share the cores about evenly.
 SIGNOFF_PAIR_JOBS = 8
 
-# SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv, for a run of a changed layout
-# whose figures are to become the record. Without it, the record check holds each run to the last record.
+# SIGNOFF_RECORD=--record writes every run's figures to runs/signoff.csv, for a run of a changed layout
+# whose figures are to become the record, and ECO_SIGNOFF_RECORD=--record only the ECO's. Without them, the
+# record check holds each run to the last record.
 SIGNOFF_RECORD =
+ECO_SIGNOFF_RECORD = $(SIGNOFF_RECORD)
 
 signoff-pipe-run:
 	signoff run signoff/mc_pipe.toml -j $(PIPE_SIGNOFF_JOBS) $(SIGNOFF_RECORD)
@@ -41,21 +43,22 @@ signoff-eco-layout: signoff-top-layout
 	$(MAKE) eco-layout eco-gds
 
 signoff-eco: signoff-eco-layout
-	signoff run signoff/bevel_mc_eco.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run signoff/bevel_mc_eco.toml -j $(TOP_SIGNOFF_JOBS) $(ECO_SIGNOFF_RECORD)
 
 signoff-top-pair-run:
 	signoff run signoff/bevel_mc.toml -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_RECORD)
 
 signoff-eco-pair-run:
-	signoff run signoff/bevel_mc_eco.toml -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_RECORD)
+	signoff run signoff/bevel_mc_eco.toml -j $(SIGNOFF_PAIR_JOBS) $(ECO_SIGNOFF_RECORD)
 
 # The checks of release 1.0 run again with their inputs and folders pointed at the ECO's files and run, and
 # the crossing and port benches run on the patched RTL.
 ECO_CHECKS_BUILD = build/checks_eco
+ECO_SIGNOFF_OUT = build/signoff/bevel_mc_eco
 ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) FLAT_BUILD=build/flat_eco \
 	SCAN_SHIFT_TOP_NETLIST=$(ECO_BUILD)/final.v SCAN_SHIFT_TOP_CHAINS=$(ECO_BUILD)/scan_chains.txt \
 	FOUR_STATE_TOP_NETLIST=$(ECO_SYNTH) SLVT_TOP_DEF=$(ECO_FINAL_DEF) \
-	FLAT_TOP_NETLIST=build/signoff/bevel_mc_eco/layout/final.v FLAT_TOP_PARASITICS=build/signoff/bevel_mc_eco/parasitics
+	FLAT_TOP_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v FLAT_TOP_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics
 
 signoff-eco-checks:
 	$(MAKE) $(ECO_CHECK_SETTINGS) scan-shift-top four-state-top slvt-top \

@@ -79,9 +79,11 @@ Open items:
 * The flat clock spread meets 100 ps with 2 ps to spare (98.0 ps at SS with derates). Its earliest sink arrives
   16.7 ps sooner in the early analysis than in the late one, from the cells' pin capacitance ranges
   (`runs/13_overflow_and_one_run.rst`).
-* The register port answers ERROR for up to eight `hclk` and 72 `clk` cycles after a core reset, and `hclk`
-  must run at no less than a fifteenth of `clk` (integration notes). The quiet time of 64 cycles is twice
-  the derived minimum of 32, and the crossing testbench fails with 30.
+* In release 1.0 the register port answers ERROR for up to eight `hclk` and 72 `clk` cycles after a core
+  reset, and it can start a request with `core_up` low (`make port-bench` fails 36 of 200 seeds, a listed
+  miss in `signoff/pending`); release 1.1 changes both. `hclk` must run at no less than a fifteenth of `clk`
+  (integration notes). The quiet time of 64 cycles is twice the derived minimum of 32, and the crossing
+  testbench fails with 30.
 * The pipe has about 40,000 cells and the top's own logic about 31,000, against estimates of 26,000 and
   12,000. No lane count comes within 15% of the estimate, so `LANES` stays at 4
   (`runs/01_lane_count.rst`, review finding 13), and both outlines are larger than the plan's.
@@ -89,6 +91,22 @@ Open items:
   outline goal of RTL freeze.
 * The hand-off's drop reports use the timer's default activity and read higher than sign-off's (top 1.6%
   against 0.89% (6.2 mV)); sign-off's figures are the ones to judge.
+
+## Release 1.1
+
+Release 1.1 changes the AHB-Lite register port of the top only: an access that arrives while the core
+settles after a reset is held and served instead of answered with ERROR, `ID` and unmapped addresses are
+answered at once in every state of the core, and a long core reset gives ERROR after 8 wait states (release
+notes; specification, section Register access after a core reset). It is built as an ECO on the routed top
+of release 1.0: the RTL and testbench changes are patches in `eco/`, which `make eco-sources` applies to a
+copy, and `flow/bevel_mc_eco/eco.tcl` re-drives the changed registers from the patched synthesis on the
+top's final database. Its sign-off configuration is `signoff/bevel_mc_eco.toml`, with a `[frozen]` table
+against release 1.0's layout. The partition is unchanged.
+
+![Release 1.1's ECO: cells added (red, registers dark red) and removed (blue outlines) around the register port](doc/images/bevel_mc_eco.png)
+
+The picture is drawn by `flow/bevel_mc_eco/image.py` (`make eco-image`) from the ECO's start and final DEF.
+The release run of release 1.1 is not recorded yet; the section Status says what has been run.
 
 ## Release 1.0
 

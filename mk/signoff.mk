@@ -8,12 +8,11 @@
 PIPE_SIGNOFF_JOBS = 6
 TOP_SIGNOFF_JOBS = 12
 SIGNOFF_CHECK_JOBS = 3
-SIGNOFF_BOTH_CHECK_JOBS = 6
 
 # Jobs of each top's run while the two run side by side
-# The deck check takes most of a top's run and keeps one job busy for each window, so two runs of 8 jobs
-# share the cores about evenly.
-SIGNOFF_PAIR_JOBS = 8
+# The deck check takes most of a top's run and keeps one job busy for each window, so two runs of 7 jobs
+# share the cores about evenly. Each run holds up to about 20 GB, so nothing else runs beside the pair.
+SIGNOFF_PAIR_JOBS = 7
 
 # SIGNOFF_RECORD=--record writes every run's figures to runs/signoff.csv, for a run of a changed layout
 # whose figures are to become the record, and ECO_SIGNOFF_RECORD=--record only the ECO's. Without them, the
@@ -60,6 +59,7 @@ ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) FLAT_BUILD=build/flat_eco 
 	FOUR_STATE_TOP_NETLIST=$(ECO_SYNTH) SLVT_TOP_DEF=$(ECO_FINAL_DEF) \
 	FLAT_TOP_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v FLAT_TOP_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics
 
+# The two sets of checks run one after the other, because each flat timing run holds about 15 GB.
 signoff-eco-checks:
 	$(MAKE) $(ECO_CHECK_SETTINGS) scan-shift-top four-state-top slvt-top \
 	    check-floorplan-eco flat-timing eco-equivalence-final handshake-bench-eco handshake-bench-short-eco \
@@ -73,6 +73,9 @@ signoff:
 	$(MAKE) pipe-gds pipe-views
 	$(MAKE) -j 2 signoff-pipe-run signoff-eco-layout
 	$(MAKE) -j 2 signoff-top-pair-run signoff-eco-pair-run
-	$(MAKE) -k -j $(SIGNOFF_BOTH_CHECK_JOBS) signoff-checks signoff-eco-checks
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-checks || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-eco-checks || status=1; \
+	exit $$status
 .PHONY: signoff signoff-pipe signoff-pipe-run signoff-top signoff-top-layout signoff-checks signoff-eco-layout \
 	signoff-eco signoff-top-pair-run signoff-eco-pair-run signoff-eco-checks check-floorplan-eco

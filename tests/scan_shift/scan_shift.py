@@ -389,7 +389,11 @@ def main():
     # Build
     testbench = os.path.join(arguments.build, "scan_shift_tb.sv")
     cycles = write_testbench(testbench, module, traced, scan_width)
+    # Start the build from an empty folder
+    # A build folder left from an earlier run once sent the hierarchical build into nested makes without end,
+    # which filled the memory, so the objects are always built afresh.
     objects = os.path.join(arguments.build, "obj")
+    shutil.rmtree(objects, ignore_errors=True)
     command = ["verilator", "--binary", "--timing", "-j", str(arguments.threads),
                "--top-module", "scan_shift_tb", "--Mdir", objects, "-o", "scan_shift",
                "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",

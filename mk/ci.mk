@@ -4,6 +4,7 @@ CI_OUT := build/ci
 CI_LOGS := $(CI_OUT)/logs
 CI_STATUS := $(CI_OUT)/status
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_ECO_CHECKS := lock,design,bench
 
 # Lanes and their threads
 # The three lanes run side by side and each runs one step at a time, so CI takes at most 14 threads. The
@@ -105,7 +106,7 @@ ci-model-tests:
 ci-eco-function:
 	$(call ci_step,eco-function,release 1.1 function checks,,\
 	    $(CI_CHECK_MAKE) eco-sources && \
-	    signoff run signoff/bevel_mc_eco.toml -j $(CI_CHECK_THREADS) --only lock,design,bench --out $(CI_OUT)/bevel_mc_eco_function)
+	    signoff run signoff/bevel_mc_eco.toml -j $(CI_CHECK_THREADS) --only $(CI_ECO_CHECKS) --out $(CI_OUT)/bevel_mc_eco_function)
 
 ci-handshake-bench-eco:
 	$(call ci_step,handshake-bench-eco,register crossing of release 1.1 under resets,eco-function,$(CI_CHECK_MAKE) handshake-bench-eco)

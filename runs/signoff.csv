@@ -15,6 +15,24 @@ bevel_mc,setup_slack_ns,0.036634
 bevel_mc,synth_cells,30757
 bevel_mc,timed_endpoints,36796
 bevel_mc,wire_length_um,795109
+bevel_mc_eco,bench_held_wait_max_nominal,34
+bevel_mc_eco,bench_held_wait_max_slowest,14
+bevel_mc_eco,bench_hit_lane_pct,100
+bevel_mc_eco,bench_hit_latency_alignment_max,21
+bevel_mc_eco,bench_hit_latency_cycles,21
+bevel_mc_eco,cell_area_um2,6932.59
+bevel_mc_eco,core_area_um2,191682
+bevel_mc_eco,die_area_um2,193624
+bevel_mc_eco,excepted_endpoints,28592
+bevel_mc_eco,exceptions,18
+bevel_mc_eco,hold_slack_ns,0.010101
+bevel_mc_eco,max_delays_ns,13.409
+bevel_mc_eco,period_ns,0.909
+bevel_mc_eco,power_mw,374.416
+bevel_mc_eco,setup_slack_ns,0.036634
+bevel_mc_eco,synth_cells,31114
+bevel_mc_eco,timed_endpoints,36840
+bevel_mc_eco,wire_length_um,798677
 mc_pipe,cell_area_um2,8355.14
 mc_pipe,core_area_um2,17481.1
 mc_pipe,die_area_um2,17782.5

@@ -296,3 +296,52 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - 47,537
      - 193,624 (die)
      - overflow and one run
+   * - E1
+     - ``bevel_mc_eco``
+     - release 1.1's ECO on T17's layout: cones of 74 changed and 11 new registers, 270 cells added and 174
+       removed, 710 nets rerouted, routed with no violation; sign-off checks run in pieces, then a whole run
+       (see its record)
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - 47,633
+     - 193,624 (die)
+     - release 1.1 ECO
+   * - P7
+     - ``mc_pipe``
+     - release run of release 1.1 (58e4386): layout and whole sign-off SIGNOFF PASS, lock and record pass;
+       DEF equal to P6's
+     - +36.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 45,717
+     - 17,782 (die)
+     - release 1.1
+   * - T18
+     - ``bevel_mc``
+     - same call: release 1.0's top, hold ECO, whole sign-off SIGNOFF PASS, lock and record pass; DEF equal
+       to T17's
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 8
+     - 0
+     - 47,537
+     - 193,624 (die)
+     - release 1.1
+   * - E2
+     - ``bevel_mc_eco``
+     - same call: release 1.1's ECO on T18, whole sign-off SIGNOFF PASS with frozen and lock, figures
+       recorded; DEF equal to E1's
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - 47,633
+     - 193,624 (die)
+     - release 1.1

@@ -16,81 +16,82 @@ partitions, no wires) and scaled down; `doc/images/mc_pipe.png` shows the routed
 
 ## Targets and results
 
-Every figure comes from one call of `make signoff` from a fresh clone at commit 8668e93, whose design
-files are those of release 1.0 (`runs/13_overflow_and_one_run.rst`): the partition's whole sign-off run P6,
-the top's whole sign-off run T17, the flat timing run on their netlists and parasitics, and the project's own
-checks. The release run at f01aaf3 (P5, T12, `runs/12_release.rst`) gave the same layouts, byte for byte, and
-the same figures. Paths through the SRAM
+Every figure comes from one call of `make signoff` from a fresh clone at commit 58e4386 with an empty
+`build/` (`runs/15_release_1_1.rst`), which built release 1.0 and its ECO, release 1.1: the partition's
+whole sign-off run P7, release 1.0's top run T18, release 1.1's top run E2, the flat timing runs on their
+netlists and parasitics, and the project's own checks. Release 1.0's layouts of that run equal those of the
+release run at f01aaf3 (P5, T12) and of the run at 8668e93 (P6, T17) byte for byte. Paths through the SRAM
 macros and power figures rest on the macro's typical-only model and are estimates.
 
-| Target | Limit | Partition `mc_pipe` (P6) | Top `bevel_mc` (T17) | Source |
-|---|---|---|---|---|
-| Core clock at SS with OCV, setup | 909 ps, slack >= 0 | +36.0 ps | +36.6 ps; flat +36.6 ps (top), +38.6 ps (partitions), +136.1 ps (across) | sign-off; flat timing |
-| Hold at FF | slack >= 0 | +4.8 ps | +10.1 ps; flat +10.1 / +4.8 / +30.6 ps | sign-off; flat timing |
-| Hit latency | at most 23 cycles | 19 at the partition port | 21, and 21 at each of the 16 alignments | `workload`, `alignments` runs |
-| Samples per lane and cycle on hits | at least 100% | 100% | 100% | `workload` run |
-| Clock insertion, port to every flop and macro | at most 600 ps | 185 ps mean inside the partition | flat at SS: 343 to 441 ps with derates, 361 to 420 ps without | sign-off; flat timing |
-| Clock skew | at most 100 ps | 14.3 ps | flat spread at SS 98.0 ps with derates (58.9 without), 78.0 and 72.0 ps at TT and FF with derates; 24.2 ps among the top's own registers in sign-off | sign-off; flat timing |
-| SLVT share | at most 35% | 9.3% | 29.1% of the top's own cells, 11.6% of the whole design | own check |
-| Partition utilization | 53% | 51.5% of the core less macros (placed) | | own check |
-| Channels between partitions | at most 10 um | | 9.94 um | own check |
-| Outline | goals 17,800 um2 (partition), 194,300 um2 (top), about 2:1 | 139.5 x 127.4 um, 17,782 um2 | 620.4 x 312.1 um, 193,624 um2, 1.99:1 | sign-off `goals` |
-| Static IR drop | 1.0% (partition), 2.0% (top) | 0.19% (1.3 mV) | 0.89% (6.2 mV) | sign-off |
-| Routing layers | M1 to M6 (partition), M7 (top) | M2 to M6 | M2 to M7 | sign-off |
-| Cells | 52,000 (partition), 24,000 (top), synthesis at most 1.5 times | 40,009 synthesized, 45,717 placed | 30,757 synthesized, 47,537 placed | sign-off |
-| Power, workload run (estimate) | | 44.0 mW, of it 26.5 mW the macros | 374 mW, of it 352 mW the macros | sign-off |
-| Coverage, lines / branches | | 99.4% / 99.3% | 99.5% / 99.2% | sign-off |
-| Mutants killed, all / control | | 100% / 95% | 93.3% / 85.0% | sign-off |
-| Withdrawn 256x128 shape | absent | absent; an instance stops the build | absent | flow bad-input cases |
+| Target | Limit | Partition `mc_pipe` (P7) | Top `bevel_mc`, release 1.0 (T18) | Top, release 1.1 (E2) | Source |
+|---|---|---|---|---|---|
+| Core clock at SS with OCV, setup | 909 ps, slack >= 0 | +36.0 ps | +36.6 ps; flat +36.6 ps (top), +38.6 ps (partitions), +136.1 ps (across) | +36.6 ps; flat +36.6 / +38.6 / +136.1 ps | sign-off; flat timing |
+| Hold at FF | slack >= 0 | +4.8 ps | +10.1 ps; flat +10.1 / +4.8 / +30.6 ps | +10.1 ps; flat +10.1 / +4.8 / +30.4 ps | sign-off; flat timing |
+| Hit latency | at most 23 cycles | 19 at the partition port | 21, and 21 at each of the 16 alignments | 21, and 21 at each alignment | `workload`, `alignments` runs |
+| Samples per lane and cycle on hits | at least 100% | 100% | 100% | 100% | `workload` run |
+| Clock insertion, port to every flop and macro | at most 600 ps | 185 ps mean inside the partition | flat at SS: 343 to 441 ps with derates, 361 to 420 ps without | flat at SS: 343.5 to 441.5 ps with derates, 361.5 to 420.5 ps without | sign-off; flat timing |
+| Clock skew | at most 100 ps | 14.3 ps | flat spread at SS 98.0 ps with derates (58.9 without), 78.0 and 72.0 ps at TT and FF; 24.2 ps among the top's own registers | flat spread at SS 98.0 ps with derates (58.9 without), 78.1 and 72.0 ps at TT and FF; 24.3 ps among the top's own registers | sign-off; flat timing |
+| SLVT share | at most 35% | 9.3% | 29.1% of the top's own cells, 11.6% of the whole design | 29.1% of the top's own cells, 11.6% of the whole design | own check |
+| Partition utilization | 53% | 51.5% of the core less macros (placed) | | | own check |
+| Channels between partitions | at most 10 um | | 9.94 um | 9.94 um | own check |
+| Outline | goals 17,800 um2 (partition), 194,300 um2 (top), about 2:1 | 139.5 x 127.4 um, 17,782 um2 | 620.4 x 312.1 um, 193,624 um2, 1.99:1 | the same, held by `frozen` | sign-off `goals`, `frozen` |
+| Static IR drop | 1.0% (partition), 2.0% (top) | 0.19% (1.3 mV) | 0.89% (6.2 mV) | 0.89% (6.2 mV) | sign-off |
+| Routing layers | M1 to M6 (partition), M7 (top) | M2 to M6 | M2 to M7 | M2 to M7 | sign-off |
+| Cells | 52,000 (partition), 24,000 (top), synthesis at most 1.5 times | 40,009 synthesized, 45,717 placed | 30,757 synthesized, 47,537 placed | 31,114 synthesized, 47,633 placed | sign-off |
+| ECO size | goals of release 1.1 | | | 270 cells added (at most 290), 174 removed (at most 185), 710 nets rerouted (at most 760) | sign-off `frozen`, `goals` |
+| Register port: held wait, ERROR wait | at most 13 + floor(76 T<sub>clk</sub>/T<sub>hclk</sub>): 40 and 18 wait states at `hclk` 2.5 and 13.635 ns; ERROR after 8 | | | largest seen 34 and 14; ERROR after 8 in every asserted case | `reset_access` runs, `port-bench-eco` |
+| Power, workload run (estimate) | | 44.0 mW, of it 26.5 mW the macros | 374.4 mW, of it 351.9 mW the macros | 374.4 mW, of it 351.9 mW the macros | sign-off |
+| Coverage, lines / branches | | 99.4% / 99.3% | 99.5% / 99.2% | 99.5% / 99.2% | sign-off |
+| Mutants killed, all / control | | 100% / 95% | 93.3% / 85.0% | 93.3% / 85.0% | sign-off |
+| Withdrawn 256x128 shape | absent | absent; an instance stops the build | absent | absent | flow bad-input cases |
 
 ## Status
 
-Both levels are routed, merged to GDS and signed off. One call of `make signoff` from a fresh clone at commit
-8668e93 with an empty `build/` ran to its end in 6,569 s and exited 0: the partition's whole sign-off run ends
-in SIGNOFF PASS with 29 checks (run P6) and the top's in SIGNOFF PASS with 30 checks (run T17), `lock` and
-`record` included, and every own check passed; `make handoff` then exited 0. The `lock` check reads the
-locked limits beside the project, which were placed beside that clone; in a clone without them it is not
-applicable. The flat timing run across
-both levels meets every slack at every corner with and without derates, keeps insertion under 600 ps, and
-keeps the spread of arrivals at or under 100 ps at every corner (98.0 ps at SS with derates). The project's
-own checks of that run: the scan shift simulation passes through all 37 chains of the routed netlists,
-the four-state simulation after reset leaves no control output unknown on the synthesized netlists of both
-levels, the SLVT share, the partition utilization, the channels, the band, the spine and the outline are
-within their targets, and the register crossing passes its 200 seeds and fails, as it must, with a quiet time
-of 30 cycles.
+Release 1.0 (both levels) and release 1.1 (the ECO'd top) are routed, merged to GDS and signed off. One
+call of `make signoff` from a fresh clone at commit 58e4386 with an empty `build/` ran to its end in
+10,380 s and exited 0 (`runs/15_release_1_1.rst`): the partition's run P7 ends in SIGNOFF PASS with 29
+checks, release 1.0's top run T18 in SIGNOFF PASS with 30 checks, `lock` and `record` included, and release
+1.1's top run E2 in SIGNOFF PASS with 30 checks, `lock` and `frozen` included, whose figures it recorded.
+Every own check of both releases passed in the same call: the scan shift simulation through all 37 chains
+(chain 36 with 90 flops in release 1.0 and 101 in release 1.1), the four-state simulation after reset on the
+synthesized netlists, the SLVT share, the floorplan targets, the crossing bench and its expected failure
+with a quiet time of 30 cycles, the register port bench on release 1.1, the equivalence of release 1.1's
+final netlist with the patched RTL, and flat timing across both levels of each release. `make handoff`
+then exited 0 and wrote release 1.1's views beside release 1.0's. The `lock` check reads the locked limits
+beside the project, which were placed beside that clone; in a clone without them it is not applicable.
 
-`make ci` (17 steps in three lanes side by side) passed in a fresh clone of commit fa989c9 with an empty
-`HOME` in 732 s through `.ci/run`, with no warning from make; the steps one after another had taken about
-29 minutes.
+`make ci` (21 steps in three lanes side by side) passed in a fresh clone of commit 3063463 with an empty
+`HOME` in 818 s through `.ci/run`.
 
-RTL freeze was declared at commit 17f16cc. The register crossing of the top was changed after it, at
-commit 469ce74, because a testbench of the crossing failed every seed with resets of both domains close
-together (`runs/09_second_review_cases.rst`). The partition's RTL is unchanged since the freeze. The top's
-synthesis now keeps every register (`runs/11_top_closure.rst`), which needs no RTL change.
+RTL freeze was declared at commit 17f16cc, and release 1.0's RTL is locked. Release 1.1 changes it only
+through the patches in `eco/`. The partition's RTL is unchanged since the freeze.
 
 Open items:
 
 * The top's global route ends with 8 gcell edges one track over, with no edge short of tracks on its layers
   (344 edges with the scripts of T6): 5 at the west band's corners with the spine, in gcell rows that the
   partition rows' edges cut, and 3 in the miss and configuration regions of pipes 0 and 7. Trials T13 to
-  T16 (a blockage at the west channel, thinner band corners, the router's grid origin, the west column
-  aligned to the gcells) cleared the 3 but not the corners (`runs/13_overflow_and_one_run.rst`). Detailed
-  routing was started on it and ends with no violation. It stands in `signoff/pending`.
-* The flat clock spread meets 100 ps with 2 ps to spare (98.0 ps at SS with derates). Its earliest sink arrives
-  16.7 ps sooner in the early analysis than in the late one, from the cells' pin capacitance ranges
-  (`runs/13_overflow_and_one_run.rst`).
-* In release 1.0 the register port answers ERROR for up to eight `hclk` and 72 `clk` cycles after a core
-  reset, and it can start a request with `core_up` low (`make port-bench` fails 36 of 200 seeds, a listed
-  miss in `signoff/pending`); release 1.1 changes both. `hclk` must run at no less than a fifteenth of `clk`
-  (integration notes). The quiet time of 64 cycles is twice the derived minimum of 32, and the crossing
-  testbench fails with 30.
+  T16 cleared the 3 but not the corners (`runs/13_overflow_and_one_run.rst`). Detailed routing was started on
+  it and ends with no violation. It stands in `signoff/pending`, and release 1.1 inherits it.
+* Release 1.0's register port can start a request with `core_up` low: `make port-bench` fails 36 of 200
+  seeds (`signoff/pending`, `port_bench`). The quiet time keeps the core from executing it, and the access
+  gets ERROR. Release 1.0's RTL is locked, so the miss stays; release 1.1 answers ERROR in that state.
+* In release 1.1, a `rst_n` pulse between 6 T<sub>hclk</sub> - 4 T<sub>clk</sub> and the required nine
+  `hclk` periods leaves an access taken right after it to end in ERROR or be served, depending on the clock
+  phases. The plan asks for ERROR below the minimum; no asynchronous bus side can time a pulse more finely
+  than its samples, so the specification states the band. Shorter pulses always give ERROR.
+* The held wait of release 1.1 (up to 40 wait states at the nominal clocks) exceeds the usual 16, as the
+  integration notes state. The testbenches' synchronizers are ideal flops, so the largest waits seen (34 and
+  14) stay under the bounds (40 and 18).
+* The flat clock spread meets 100 ps with 2 ps to spare (98.0 ps at SS with derates) in both releases.
 * The pipe has about 40,000 cells and the top's own logic about 31,000, against estimates of 26,000 and
   12,000. No lane count comes within 15% of the estimate, so `LANES` stays at 4
   (`runs/01_lane_count.rst`, review finding 13), and both outlines are larger than the plan's.
 * The west band is 27 um wide, not the plan's 15 um, and the spine 49.68 um; the die stays inside the
   outline goal of RTL freeze.
-* The hand-off's drop reports use the timer's default activity and read higher than sign-off's (top 1.6%
-  against 0.89% (6.2 mV)); sign-off's figures are the ones to judge.
+* The hand-off's timing and drop reports use the flow's extraction and the timer's default activity and
+  read differently from sign-off's (release 1.1's top: drop 1.59% against 0.89%); sign-off's figures are the
+  ones to judge.
 
 ## Release 1.1
 
@@ -105,8 +106,15 @@ against release 1.0's layout. The partition is unchanged.
 
 ![Release 1.1's ECO: cells added (red, registers dark red) and removed (blue outlines) around the register port](doc/images/bevel_mc_eco.png)
 
-The picture is drawn by `flow/bevel_mc_eco/image.py` (`make eco-image`) from the ECO's start and final DEF.
-The release run of release 1.1 is not recorded yet; the section Status says what has been run.
+The picture is drawn by `flow/bevel_mc_eco/image.py` (`make eco-image`) from the ECO's start and final DEF
+of the ECO's dev build E1, whose DEF the release run reproduced byte for byte. The ECO's diagnosis and its
+figures before and after are in `runs/14_release_1_1_eco.rst`.
+
+Release 1.1 is commit 58e4386, the commit of its release run (`runs/15_release_1_1.rst`). `make signoff`
+still builds and signs off release 1.0 from the locked RTL and then builds the ECO on release 1.0's final
+database, and `make handoff` writes release 1.1's top into `build/handoff/bevel_mc_eco` beside release 1.0's.
+The one later change to the build is CI's (commit 3063463), which passes release 1.1's function checks as a
+variable; it changes no design file, constraint or layout script.
 
 ## Release 1.0
 
@@ -133,6 +141,7 @@ whose design files are the release's.
 | [doc/bank_map.rst](doc/bank_map.rst) | map of the old cache banks to the new macros |
 | [doc/pin_order/](doc/pin_order/) | the pin order of each level, written by `make pin-order` |
 | [doc/design_review.rst](doc/design_review.rst) | the reviews, with the test or run that covers each finding |
+| [doc/release_notes.rst](doc/release_notes.rst) | what release 1.1 changes at the register port, and release 1.0's behaviour |
 | [doc/verification.rst](doc/verification.rst) | reference model, protocol models and testbenches |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which tool runs each step |
@@ -148,7 +157,7 @@ can be a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing in three lanes side by side (the test command; `.ci/run` calls it) |
-| `make signoff` | both levels from a clean checkout to GDS, the top's hold ECO, both whole sign-off runs, then the own checks (`SIGNOFF_RECORD=--record` records the figures of a changed layout) |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, then the own checks of both releases (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only the ECO's) |
 | `make handoff` | the hand-off of both levels and of release 1.1's top from the signed-off layouts, listed below (`make handoff-pipe`, `handoff-top` and `handoff-eco` make one level) |
 | `make pin-order` | the committed pin order files written again from the routed layouts |
 | `make pipe-route`, `make pipe-gds`, `make pipe-views` | the partition from RTL to a routed database, its GDS and its LEF and Liberty views |
@@ -158,6 +167,9 @@ can be a link to a cache folder.
 | `make scan-shift-pipe`, `make four-state-pipe`, `make slvt-pipe` | the project's own checks (also `-top`) |
 | `make check-floorplan`, `make handshake-bench`, `make flat-timing` | floorplan targets, the register crossing under resets, both levels timed flat (and `-fault` and `-short` targets that show each failing on bad inputs) |
 | `make model`, `make model-test` | the protocol models (outside CI) and the reference model's tests |
+| `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-gds` | release 1.1: the patched RTL and testbench, their synthesis, the ECO on the top's final database, and its GDS |
+| `make signoff-eco`, `make signoff-eco-checks`, `make eco-equivalence-final`, `make eco-image` | release 1.1's sign-off run, its own checks, the equivalence of its netlist with the patched RTL, and the picture of the patch |
+| `make port-bench`, `make port-bench-eco`, `make handshake-bench-eco` | the register port under core and fabric resets on each release (release 1.0 fails it, a listed miss), and the crossing on release 1.1 |
 
 `make handoff` writes, for each level into `build/handoff/mc_pipe` and `build/handoff/bevel_mc`: the
 routed database (`.odb`) and DEF, the GDS, the LEF abstract, Liberty at SS, TT and FF (a session a

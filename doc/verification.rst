@@ -356,7 +356,7 @@ following.
 A copy of the release 1.1 slave whose issue state answers ERROR while ``core_up`` is low passed all 200 seeds
 of ``port-bench-eco`` and the 1,000 random-ratio seeds. That change joined the ECO's patch, and
 ``port-bench-eco`` then passed all 200 seeds at every ratio. It runs in CI and in ``make signoff``. ``make port-bench`` stays as it is and fails on
-release 1.0, a miss listed in ``signoff/pending``.
+release 1.0, a miss listed in ``tb/pending``.
 
 .. list-table:: Waits of release 1.1 in ``make port-bench-eco`` with the fixed patch
    :header-rows: 1

@@ -72,9 +72,9 @@ Open items:
   (344 edges with the scripts of T6): 5 at the west band's corners with the spine, in gcell rows that the
   partition rows' edges cut, and 3 in the miss and configuration regions of pipes 0 and 7. Trials T13 to
   T16 cleared the 3 but not the corners (`runs/13_overflow_and_one_run.rst`). Detailed routing was started on
-  it and ends with no violation. It stands in `signoff/pending`, and release 1.1 inherits it.
+  it and ends with no violation. It stands in `tb/pending`, and release 1.1 inherits it.
 * Release 1.0's register port can start a request with `core_up` low: `make port-bench` fails 36 of 200
-  seeds (`signoff/pending`, `port_bench`). The quiet time keeps the core from executing it, and the access
+  seeds (`tb/pending`, `port_bench`). The quiet time keeps the core from executing it, and the access
   gets ERROR. Release 1.0's RTL is locked, so the miss stays; release 1.1 answers ERROR in that state.
 * In release 1.1, a `rst_n` pulse between 6 T<sub>hclk</sub> - 4 T<sub>clk</sub> and the required nine
   `hclk` periods leaves an access taken right after it to end in ERROR or be served, depending on the clock

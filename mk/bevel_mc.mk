@@ -24,6 +24,13 @@ TOP_PIPE_LEF = $(TOP_PIPE_VIEWS)/mc_pipe.lef
 TOP_PIPE_LIB = $(TOP_PIPE_VIEWS)/mc_pipe_SS.lib
 TOP_PIPE_FAST_LIB = $(TOP_PIPE_VIEWS)/mc_pipe_FF.lib
 
+# Stage scripts, as for the partition (mk/mc_pipe.mk)
+TOP_STAGE_DIR ?= flow/bevel_mc
+top_script = $(firstword $(wildcard $(TOP_STAGE_DIR)/$(1).tcl) flow/bevel_mc/$(1).tcl)
+TOP_GRADE_ENV ?=
+TOP_SIGNOFF_CONFIG ?= signoff/bevel_mc.toml
+TOP_PINS_INPUTS ?=
+
 # Stage databases
 TOP_SYNTH = $(TOP_BUILD)/synth.v
 TOP_FLOORPLAN = $(TOP_BUILD)/floorplan.odb
@@ -55,10 +62,10 @@ $(TOP_BUILD):
 
 # Early sign-off of the top: constraints on the synthesized netlist, then on the placed DEF
 top-early-synth: $(TOP_SYNTH)
-	signoff run signoff/bevel_mc.toml -j $(TOP_THREADS) --early $(TOP_SYNTH) --out $(TOP_BUILD)/so_early_synth
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_THREADS) --early $(TOP_SYNTH) --out $(TOP_BUILD)/so_early_synth
 
 top-early-place: $(TOP_PLACED_DEF)
-	signoff run signoff/bevel_mc.toml -j $(TOP_THREADS) --early $(TOP_PLACED_DEF) --out $(TOP_BUILD)/so_early
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_THREADS) --early $(TOP_PLACED_DEF) --out $(TOP_BUILD)/so_early
 .PHONY: top-early-synth top-early-place
 
 # Bump sites for the sign-off power sources, from the placed die

@@ -67,6 +67,16 @@ PIPE_GRT := $(PIPE_BUILD)/9_grt.odb
 PIPE_ROUTED := $(PIPE_BUILD)/10_route.odb
 PIPE_ROUTED_DEF := $(PIPE_BUILD)/final.def
 
+# Stage scripts
+# A grade's build takes its own script for a stage from PIPE_STAGE_DIR where one stands there, and release 1.0's
+# otherwise. PIPE_GRADE_ENV adds to the layout's environment, and PIPE_PINS_INPUTS to the inputs of the
+# floorplan and pin stages.
+PIPE_STAGE_DIR ?= flow/mc_pipe
+pipe_script = $(firstword $(wildcard $(PIPE_STAGE_DIR)/$(1).tcl) flow/mc_pipe/$(1).tcl)
+PIPE_GRADE_ENV ?=
+PIPE_PINS_INPUTS ?=
+PIPE_SIGNOFF_CONFIG ?= signoff/mc_pipe.toml
+
 # Files that every layout stage reads
 PIPE_STAGE_INPUTS := flow/mc_pipe/libraries.tcl flow/mc_pipe/constraints.tcl $(PIPE_CONSTRAINTS)
 
@@ -85,7 +95,7 @@ $(PIPE_BUILD):
 PIPE_EARLY_DEF ?= $(PIPE_PLACED_DEF)
 
 pipe-early: $(PIPE_EARLY_DEF)
-	signoff run signoff/mc_pipe.toml -j $(PIPE_THREADS) --early $(PIPE_EARLY_DEF) --out $(PIPE_BUILD)/so_early
+	signoff run $(PIPE_SIGNOFF_CONFIG) -j $(PIPE_THREADS) --early $(PIPE_EARLY_DEF) --out $(PIPE_BUILD)/so_early
 .PHONY: pipe-early
 
 # Layout picture and GDS, drawn by KLayout from the DEF

@@ -1,0 +1,54 @@
+# Release 1.2: the 1200 MHz speed grade of both levels
+#
+# The grade is built by the rules of release 1.0, run again in a make of their own with the settings below: its
+# own build folders, release 1.1's sources (release 1.0's RTL with the ECO's patch, from make eco-sources), the
+# grade's constraints, and its own scripts for the stages that differ from release 1.0's (flow/mc_pipe_1200 and
+# flow/bevel_mc_1200). The outlines, macro places and pin shapes come from release 1.0's databases through a
+# reference file written from them (flow/grade/reference.tcl). Variables here are recursive, because this file
+# is read before the levels' settings.
+
+GRADE_PIPE_BUILD = build/mc_pipe_1200
+GRADE_TOP_BUILD = build/bevel_mc_1200
+
+# Release 1.0's databases after its pin stages, spelled out because the grade's own make names its own
+GRADE_PIPE_REFERENCE_DB = build/mc_pipe/2_pins.odb
+GRADE_TOP_REFERENCE_DB = build/bevel_mc/pins.odb
+GRADE_PIPE_REFERENCE = $(GRADE_PIPE_BUILD)/reference.txt
+GRADE_TOP_REFERENCE = $(GRADE_TOP_BUILD)/reference.txt
+
+# Release 1.1's sources of both levels
+GRADE_RTL = $(addprefix $(ECO_SRC)/,$(wildcard rtl/*.sv))
+GRADE_PIPE_RTL = $(addprefix $(ECO_SRC)/,$(PIPE_RTL))
+GRADE_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+# Synthesis effort of the grade's partition
+GRADE_EFFORT = high
+
+GRADE_CLOCK_SDC = constraints/clock_1200.sdc
+GRADE_PIPE_CONSTRAINTS = constraints/mc_pipe_1200/func.sdc $(GRADE_CLOCK_SDC) constraints/mc_pipe/shift.sdc \
+	constraints/mc_pipe/ports.sdc
+GRADE_TOP_SDC = constraints/bevel_mc_1200/func.sdc
+GRADE_TOP_SHIFT_SDC = constraints/bevel_mc_1200/shift.sdc
+
+# Settings of the grade's own make
+# The top's partition budgets (constraints/bevel_mc/budgets.sdc) take the period from the clock, so the grade
+# reads release 1.0's file.
+GRADE_SETTINGS = \
+	PIPE_BUILD=$(GRADE_PIPE_BUILD) PIPE_RTL="$(GRADE_PIPE_RTL)" \
+	PIPE_FUNC_SDC=constraints/mc_pipe_1200/func.sdc PIPE_CONSTRAINTS="$(GRADE_PIPE_CONSTRAINTS)" \
+	PIPE_STAGE_DIR=flow/mc_pipe_1200 PIPE_GRADE_ENV=REFERENCE=$(GRADE_PIPE_REFERENCE) \
+	PIPE_PINS_INPUTS=$(GRADE_PIPE_REFERENCE) PIPE_SIGNOFF_CONFIG=signoff/mc_pipe_1200.toml \
+	TOP_BUILD=$(GRADE_TOP_BUILD) TOP_RTL="$(GRADE_TOP_RTL)" \
+	TOP_SDC=$(GRADE_TOP_SDC) TOP_SHIFT_SDC=$(GRADE_TOP_SHIFT_SDC) \
+	TOP_TIMING_INPUTS="flow/bevel_mc/scenes.tcl flow/bevel_mc/budget_table.tcl $(GRADE_CLOCK_SDC) $(GRADE_TOP_SDC) \
+	    $(GRADE_TOP_SHIFT_SDC) constraints/bevel_mc/budgets.sdc" \
+	TOP_STAGE_DIR=flow/bevel_mc_1200 TOP_GRADE_ENV=REFERENCE=$(GRADE_TOP_REFERENCE) \
+	TOP_PINS_INPUTS=$(GRADE_TOP_REFERENCE) TOP_SIGNOFF_CONFIG=signoff/bevel_mc_1200.toml \
+	TOP_PIPE_GDS=$(GRADE_PIPE_BUILD)/final.gds PIPE_EFFORT=$(GRADE_EFFORT) PIPE_THREADS=8 TOP_THREADS=8
+
+# The patched copies come from make eco-sources, whose rules name the top's.
+$(filter-out $(ECO_RTL),$(GRADE_RTL)): $(ECO_SOURCES_DONE) ;
+
+# Any target of release 1.0's rules, made for the grade: make grade-pipe-place, grade-top-final, ...
+grade-%: $(ECO_SOURCES_DONE) $(GRADE_PIPE_REFERENCE) $(GRADE_TOP_REFERENCE)
+	$(MAKE) $(GRADE_SETTINGS) $*

@@ -6,6 +6,8 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 # Synthesis
+# An SDC file may read only below its own folder and DESIGN_HOME, so DESIGN_HOME is the project's root, where the
+# grades' constraints read the period of their grade (constraints/clock_1200.sdc).
 
 PIPE_EFFORT ?= medium
 
@@ -13,7 +15,7 @@ $(PIPE_SYNTH): $(call content,tools/synth.tcl $(PIPE_RTL) $(PIPE_CONSTRAINTS)) |
 	TOP=$(PIPE_TOP) OUT_DIR=$(PIPE_BUILD) THREADS=$(PIPE_THREADS) EFFORT=$(PIPE_EFFORT) \
 	SLOW_LIBS="$(PIPE_SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" CLOCK_GATE=$(PIPE_CLOCK_GATE) \
 	TECH_LEF=$(ASAP7_TECH_LEF) CELL_LEFS="$(PIPE_CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
-	DONT_USE="$(PIPE_DONT_USE)" RTL_FILES="$(PIPE_RTL)" SDC=$(PIPE_FUNC_SDC) \
+	DONT_USE="$(PIPE_DONT_USE)" RTL_FILES="$(PIPE_RTL)" SDC=$(PIPE_FUNC_SDC) DESIGN_HOME=$(CURDIR) \
 	$(SYNTHESIS) --run-record $(PIPE_BUILD)/synth.run.json tools/synth.tcl 2> $(PIPE_BUILD)/synth.log \
 	    || { tail -20 $(PIPE_BUILD)/synth.log; exit 1; }
 	grep FLOW-040 $(PIPE_BUILD)/synth.log
@@ -27,40 +29,42 @@ PIPE_LAYOUT_ENV = BUILD_DIR=$(PIPE_BUILD) PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7
 	CELL_LEFS="$(PIPE_CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	CELL_LIBS="$(PIPE_SLOW_LIBS)" FAST_CELL_LIBS="$(PIPE_FAST_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	SDC_FILE=$(PIPE_FUNC_SDC) SHIFT_SDC_FILE=constraints/mc_pipe/shift.sdc \
-	DONT_USE="$(PIPE_LAYOUT_DONT_USE)"
+	DONT_USE="$(PIPE_LAYOUT_DONT_USE)" $(PIPE_GRADE_ENV)
 pipe_layout = $(PIPE_LAYOUT_ENV) $(LAYOUT) -exit -no_splash -threads $(PIPE_THREADS) \
-	-log $(PIPE_BUILD)/$(1).log flow/mc_pipe/$(1).tcl
+	-log $(PIPE_BUILD)/$(1).log $(call pipe_script,$(1))
 
-$(PIPE_FLOORPLAN): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/floorplan.tcl) $(PIPE_SYNTH)
+$(PIPE_FLOORPLAN): $(call content,$(PIPE_STAGE_INPUTS) $(call pipe_script,floorplan)) $(PIPE_SYNTH) \
+	    $(PIPE_PINS_INPUTS)
 	$(call pipe_layout,floorplan)
 
-$(PIPE_PINS): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/pins.tcl flow/handoff/pin_order.tcl) $(PIPE_FLOORPLAN)
+$(PIPE_PINS): $(call content,$(PIPE_STAGE_INPUTS) $(call pipe_script,pins) flow/handoff/pin_order.tcl) $(PIPE_FLOORPLAN) \
+	    $(PIPE_PINS_INPUTS)
 	$(call pipe_layout,pins)
 
-$(PIPE_TAPS): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/taps.tcl) $(PIPE_PINS)
+$(PIPE_TAPS): $(call content,$(PIPE_STAGE_INPUTS) $(call pipe_script,taps)) $(PIPE_PINS)
 	$(call pipe_layout,taps)
 
-$(PIPE_PDN): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/pdn.tcl) $(PIPE_TAPS)
+$(PIPE_PDN): $(call content,$(PIPE_STAGE_INPUTS) $(call pipe_script,pdn)) $(PIPE_TAPS)
 	$(call pipe_layout,pdn)
 
-$(PIPE_SCAN): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scan.tcl) $(PIPE_PDN)
+$(PIPE_SCAN): $(call content,$(PIPE_STAGE_INPUTS) $(call pipe_script,scan)) $(PIPE_PDN)
 	$(call pipe_layout,scan)
 
-$(PIPE_GLOBAL): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/global_place.tcl flow/mc_pipe/chains.tcl) $(PIPE_SCAN)
+$(PIPE_GLOBAL): $(call content,$(PIPE_STAGE_INPUTS) $(call pipe_script,global_place) flow/mc_pipe/chains.tcl) $(PIPE_SCAN)
 	$(call pipe_layout,global_place)
 
-$(PIPE_PLACED): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/place.tcl flow/mc_pipe/port_registers.tcl) \
+$(PIPE_PLACED): $(call content,$(PIPE_STAGE_INPUTS) $(call pipe_script,place) flow/mc_pipe/port_registers.tcl) \
 	    $(PIPE_GLOBAL)
 	$(call pipe_layout,place)
 
-$(PIPE_CTS): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/cts.tcl \
+$(PIPE_CTS): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl $(call pipe_script,cts) \
 	    flow/mc_pipe/restitch.tcl) $(PIPE_PLACED)
 	$(call pipe_layout,cts)
 
-$(PIPE_GRT): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/grt.tcl) $(PIPE_CTS)
+$(PIPE_GRT): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl $(call pipe_script,grt)) $(PIPE_CTS)
 	$(call pipe_layout,grt)
 
-$(PIPE_ROUTED): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl flow/mc_pipe/route.tcl \
+$(PIPE_ROUTED): $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/scenes.tcl $(call pipe_script,route) \
 	    flow/mc_pipe/port_registers.tcl) $(PIPE_GRT)
 	$(call pipe_layout,route)
 
@@ -80,10 +84,10 @@ pipe-route: $(PIPE_ROUTED)
 # Views for the top, one session a corner
 # mk/mc_pipe.mk picks the database and its wires.
 
-$(PIPE_BUILD)/views/mc_pipe_%.lib: $(call content,$(PIPE_STAGE_INPUTS) flow/mc_pipe/abstract.tcl) $(PIPE_VIEW_DB)
+$(PIPE_BUILD)/views/mc_pipe_%.lib: $(call content,$(PIPE_STAGE_INPUTS) $(call pipe_script,abstract)) $(PIPE_VIEW_DB)
 	$(PIPE_LAYOUT_ENV) CELL_LIBS="$(call pipe_libs,$*)" CORNER=$* VIEW_DB=$(PIPE_VIEW_DB) \
 	CLOCK_TREE_BUILT=$(PIPE_VIEW_CLOCK_TREE) PARASITICS=$(PIPE_VIEW_PARASITICS) \
-	$(LAYOUT) -exit -no_splash -threads $(PIPE_THREADS) -log $(PIPE_BUILD)/abstract_$*.log flow/mc_pipe/abstract.tcl
+	$(LAYOUT) -exit -no_splash -threads $(PIPE_THREADS) -log $(PIPE_BUILD)/abstract_$*.log $(call pipe_script,abstract)
 
 $(PIPE_BUILD)/views/mc_pipe.lef: $(PIPE_BUILD)/views/mc_pipe_SS.lib
 

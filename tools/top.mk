@@ -7,7 +7,7 @@
 
 $(TOP_SYNTH): $(call content,tools/top_synth.tcl $(TOP_RTL) $(TOP_SDC)) $(TOP_PIPE_LIB) | $(TOP_BUILD)
 	OUT_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) SLOW_LIBS="$(TOP_SLOW_LIBS)" PIPE_LIB=$(TOP_PIPE_LIB) \
-	CLOCK_GATE=$(TOP_CLOCK_GATE) DONT_USE="$(TOP_DONT_USE)" RTL_FILES="$(TOP_RTL)" SDC=$(TOP_SDC) \
+	CLOCK_GATE=$(TOP_CLOCK_GATE) DONT_USE="$(TOP_DONT_USE)" RTL_FILES="$(TOP_RTL)" SDC=$(TOP_SDC) DESIGN_HOME=$(CURDIR) \
 	$(SYNTHESIS) --run-record $(TOP_BUILD)/synth.run.json tools/top_synth.tcl 2> $(TOP_BUILD)/synth.log \
 	    || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
 	grep FLOW-040 $(TOP_BUILD)/synth.log
@@ -22,31 +22,31 @@ TOP_LAYOUT_ENV = RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7
 	LIB_FILES="$(TOP_SLOW_LIBS)" ADDITIONAL_LIBS="$(TOP_PIPE_LIB)" \
 	FAST_LIB_FILES="$(TOP_FAST_LIBS)" FAST_PIPE_LIB="$(TOP_PIPE_FAST_LIB)" \
 	SYNTH_NETLIST_FILES=$(TOP_SYNTH) SDC_FILE=$(TOP_SDC) BUDGET_SDC_FILE=$(TOP_BUDGET_SDC) \
-	SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
+	SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_GRADE_ENV)
 top_layout = $(TOP_LAYOUT_ENV) $(LAYOUT) -exit -no_splash -threads $(TOP_THREADS) \
-	-log $(TOP_BUILD)/$(1).log flow/bevel_mc/$(1).tcl
+	-log $(TOP_BUILD)/$(1).log $(call top_script,$(1))
 
-$(TOP_FLOORPLAN): $(call content,flow/bevel_mc/floorplan.tcl flow/bevel_mc/read.tcl $(TOP_SDC)) \
+$(TOP_FLOORPLAN): $(call content,$(call top_script,floorplan) flow/bevel_mc/read.tcl $(TOP_SDC)) \
 		$(TOP_SYNTH) $(TOP_PIPE_LEF) $(TOP_PIPE_LIB)
 	$(call top_layout,floorplan)
 
-$(TOP_PINS): $(call content,flow/bevel_mc/pins.tcl flow/handoff/pin_order.tcl) $(TOP_FLOORPLAN)
+$(TOP_PINS): $(call content,$(call top_script,pins) flow/handoff/pin_order.tcl) $(TOP_FLOORPLAN) $(TOP_PINS_INPUTS)
 	$(call top_layout,pins)
 
-$(TOP_PDN): $(call content,flow/bevel_mc/pdn.tcl flow/bevel_mc/bumps.tcl) $(TOP_PINS)
+$(TOP_PDN): $(call content,$(call top_script,pdn) flow/bevel_mc/bumps.tcl) $(TOP_PINS)
 	$(call top_layout,pdn)
 
-$(TOP_SCAN): $(call content,flow/bevel_mc/scan.tcl) $(TOP_PDN)
+$(TOP_SCAN): $(call content,$(call top_script,scan)) $(TOP_PDN)
 	$(call top_layout,scan)
 
-$(TOP_PLACED) $(TOP_PLACED_DEF) &: $(call content,flow/bevel_mc/place.tcl flow/bevel_mc/regions.tcl \
+$(TOP_PLACED) $(TOP_PLACED_DEF) &: $(call content,$(call top_script,place) flow/bevel_mc/regions.tcl \
 		flow/bevel_mc/chains.tcl flow/bevel_mc/budget_table.tcl $(TOP_SDC) $(TOP_BUDGET_SDC)) $(TOP_SCAN)
 	$(call top_layout,place)
 
 top-place: $(TOP_PLACED_DEF)
 .PHONY: top-place
 
-$(TOP_CTS): $(call content,flow/bevel_mc/cts.tcl $(TOP_TIMING_INPUTS)) $(TOP_PLACED) $(TOP_PIPE_FAST_LIB)
+$(TOP_CTS): $(call content,$(call top_script,cts) $(TOP_TIMING_INPUTS)) $(TOP_PLACED) $(TOP_PIPE_FAST_LIB)
 	$(call top_layout,cts)
 
 top-cts: $(TOP_CTS)
@@ -59,16 +59,16 @@ top-clock-arrivals:
 	@grep '^arrivals' $(TOP_BUILD)/clock_arrivals.log
 .PHONY: top-clock-arrivals
 
-$(TOP_GRT): $(call content,flow/bevel_mc/grt.tcl $(TOP_TIMING_INPUTS)) $(TOP_CTS)
+$(TOP_GRT): $(call content,$(call top_script,grt) $(TOP_TIMING_INPUTS)) $(TOP_CTS)
 	$(call top_layout,grt)
 
 top-grt: $(TOP_GRT)
 .PHONY: top-grt
 
-$(TOP_ROUTED): $(call content,flow/bevel_mc/route.tcl $(TOP_TIMING_INPUTS)) $(TOP_GRT)
+$(TOP_ROUTED): $(call content,$(call top_script,route) $(TOP_TIMING_INPUTS)) $(TOP_GRT)
 	$(call top_layout,route)
 
-$(TOP_FINAL) $(TOP_FINAL_DEF) &: $(call content,flow/bevel_mc/final.tcl $(TOP_TIMING_INPUTS)) $(TOP_ROUTED)
+$(TOP_FINAL) $(TOP_FINAL_DEF) &: $(call content,$(call top_script,final) $(TOP_TIMING_INPUTS)) $(TOP_ROUTED)
 	$(call top_layout,final)
 	rm -rf $(TOP_PRE_ECO) && mkdir -p $(TOP_PRE_ECO)
 	cp $(addprefix $(TOP_BUILD)/,$(filter-out final.gds,$(TOP_ECO_FILES))) $(TOP_PRE_ECO)/
@@ -83,10 +83,10 @@ top-final: $(TOP_FINAL_DEF)
 # taken once for each final stage, while the final files are still the pre-ECO ones. The ECO rewrites the
 # final files in place, and the GDS is then merged from the new DEF, with the DEF held as new and the
 # stages behind it left alone.
-$(TOP_ECO_DONE): $(call content,flow/bevel_mc/eco.tcl) $(TOP_PRE_ECO)/final.odb
+$(TOP_ECO_DONE): $(call content,$(call top_script,eco)) $(TOP_PRE_ECO)/final.odb
 	test $(TOP_PRE_ECO)/SS.spef -nt $(TOP_PRE_ECO)/final.odb || { \
 	    cmp -s $(TOP_PRE_ECO)/final.def $(TOP_FINAL_DEF) || { echo "eco: final.def is not the pre-ECO copy"; exit 1; }; \
-	    signoff run signoff/bevel_mc.toml -j $(TOP_THREADS) --only slack --out $(TOP_BUILD)/so_pre_eco; \
+	    signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_THREADS) --only slack --out $(TOP_BUILD)/so_pre_eco; \
 	    cp $(addprefix $(TOP_BUILD)/so_pre_eco/parasitics/,SS.spef TT.spef FF.spef) $(TOP_PRE_ECO)/; }
 	ECO_SOURCE_DB=$(TOP_PRE_ECO)/final.odb ECO_PARASITICS=$(TOP_PRE_ECO) ECO_REPAIR_OPTIONS=-skip_cell_moves $(call top_layout,eco)
 	$(MAKE) -o $(TOP_FINAL_DEF) -W $(TOP_FINAL_DEF) -o $(TOP_PIPE_GDS) $(TOP_GDS)

@@ -47,13 +47,15 @@ handshake-bench: $(call content,tb/unit/mc_handshake.f $(HANDSHAKE_SOURCES))
 	@grep -L 'handshake: PASS' $(HANDSHAKE_BUILD)/logs/seed*.log | grep . && { echo "handshake: FAIL, a log has no verdict"; exit 1; } || true
 	@echo "handshake: PASS"
 
-# handshake_expect_failure: folder, quiet time, what the copy is, source folder (empty for rtl/ and tb/); fails
-# unless some seed of the copy fails
+# handshake_expect_failure: folder, quiet time, what the copy is, source folder (empty for rtl/ and tb/), file
+# list with whole paths (empty for the bench's own list); fails unless some seed of the copy fails
 define handshake_expect_failure
 	@mkdir -p $(1)
 	sed 's/SETTLE_CYCLES = 64;/SETTLE_CYCLES = $(2);/' $(4)rtl/mc_handshake.sv > $(1)/mc_handshake.sv
 	@cmp -s $(4)rtl/mc_handshake.sv $(1)/mc_handshake.sv && { echo "handshake: FAIL, $(3) was not made"; exit 1; } || true
-	sed -e 's#^#$(4)#' -e 's#^$(4)rtl/mc_handshake.sv#$(1)/mc_handshake.sv#' tb/unit/mc_handshake.f > $(1)/files.f
+	$(if $(5),cat $(5),sed 's#^#$(4)#' tb/unit/mc_handshake.f) | sed 's#^$(4)rtl/mc_handshake.sv$$#$(1)/mc_handshake.sv#' \
+	    > $(1)/files.f
+	@grep -qx '$(1)/mc_handshake.sv' $(1)/files.f || { echo "handshake: FAIL, the file list of $(3) misses the copy"; exit 1; }
 	@rm -f $(1)/logs/seed*.log
 	@failed=$$($(call handshake_seeds,$(1)/files.f,$(1)/logs)); \
 	if [ "$$failed" -eq 0 ]; then echo "handshake: FAIL, every seed passed $(3)"; exit 1; fi; \

@@ -432,6 +432,116 @@ every seed that ran must end in the testbench's verdict. Each failed with seed 1
    * - 1.0 slave taking stream registers with ``core_up`` low
      - taken with core_up low
 
+Benches of the 1200 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the locked crossing and port testbenches of release 1.1 at its own clocks. Its slowest ``hclk``
+stays 13.635 ns, which is 16.4 periods of the 833 ps ``clk``, while both testbenches draw their clocks from
+release 1.1's ranges with the slowest ``hclk`` at exactly 15 ``clk`` periods. The four targets below therefore
+run copies in ``build/checks`` that ``sed`` makes from the patched sources, and each copy changes the clock
+selection and keeps every check. Every seed takes ``clk`` at the period of ``constraints/clock_1200.sdc`` and ``hclk`` at 2.5 ns or
+13.635 ns with even odds, and a target fails unless both periods ran. The port testbench runs its cases of
+release 1.1 only for T\ :sub:`hclk` <= 15 T\ :sub:`clk`, so its copy also raises that limit to 13.635 ns, the
+slowest ``hclk`` that the grade allows (Bevel-MC specification, section Register crossing at 1.2 GHz). Without
+it, every seed at 13.635 ns would skip those cases and their checks. The bounds keep the testbench's formulas,
+which give the grade's bounds at 833 ps. A copy is refused unless each ``sed`` expression changed exactly one
+line, and ``port-bench-1200`` fails when a seed skipped the cases of release 1.1.
+
+.. list-table:: Targets of the grade, 200 seeds, four at a time
+   :header-rows: 1
+   :widths: 26 34 30 10
+
+   * - Target
+     - Copy
+     - Result
+     - Time
+   * - ``handshake-bench-1200``
+     - crossing testbench
+     - passes, 103 seeds at 2.5 ns and 97 at 13.635 ns
+     - 53 s
+   * - ``handshake-bench-short-1200``
+     - the same on a crossing with a quiet time of 33 cycles
+     - fails 82 seeds, all at 13.635 ns, as it must
+     - 55 s
+   * - ``port-bench-1200``
+     - port testbench
+     - passes, 93 seeds at 2.5 ns and 107 at 13.635 ns
+     - 31 s
+   * - ``port-bench-fault-1200``
+     - port testbench on a crossing that executes while it follows, with ``+ratio=0`` and ``+ratio=4``
+     - fails seed 1 at each ``hclk`` on executed twice, as it must
+     - 4 s
+
+The longest closed clear was 7 ``clk`` cycles at 2.5 ns and 33 at 13.635 ns, which is
+ceil(2 T\ :sub:`hclk` / T\ :sub:`clk`). The short copy's 33 cycles lie two under the grade's smallest safe quiet
+time of 35.
+
+.. list-table:: Waits of the grade in ``make port-bench-1200``
+   :header-rows: 1
+   :widths: 34 10 16 14 10 16
+
+   * - ``hclk``
+     - Seeds
+     - Rounds of each case
+     - Largest held wait
+     - Bound
+     - ERROR wait
+   * - 2.5 ns
+     - 93
+     - 558
+     - 32
+     - 38
+     - 8
+   * - 13.635 ns, 46 seeds with the first edges together
+     - 107
+     - 642
+     - 14
+     - 17
+     - 8
+
+The largest held wait came from an access in the first ``hclk`` cycle after the release at both periods. At
+13.635 ns the short pulse was asserted in 474 rounds, the second reset in 348 and the ERROR wait in 471. The
+bad inputs of ``port-bench-faults`` were also applied to the port copy and run on seeds 1 to 200 outside make.
+Before the copy raised the limit of the cases, eight of them passed every seed at 13.635 ns, and six of those
+now fail there.
+
+.. list-table:: Bad inputs of ``port-bench-faults`` on the grade's port copy
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Copy
+     - 2.5 ns, 93 seeds
+     - 13.635 ns, 107 seeds
+   * - 1.1 crossing with a quiet time of 1 cycle
+     - none fail
+     - none fail
+   * - 1.1 crossing with a quiet time of 100 cycles
+     - all fail on held wait over the bound
+     - none fail, largest held wait 16
+   * - 1.1 slave leaves the held state when ``core_down`` falls
+     - all fail, only on no OKAY after a minimum pulse
+     - the same
+   * - 1.1 slave without its test of the counted reset
+     - 91 fail
+     - 105 fail
+   * - the other twelve
+     - all fail
+     - all fail
+
+CI runs ``handshake-bench-1200`` and ``port-bench-1200`` after the grade's design checks, and the grade's own
+checks in ``signoff-grade-checks`` run those two and ``handshake-bench-short-1200``. You run
+``port-bench-fault-1200`` by hand. These weaknesses remain, and each is listed in ``tb/pending``:
+
+* At 13.635 ns the seeds with coincident phases put only the first ``hclk`` edge and every 833rd after it on a
+  ``clk`` edge, so the late resolution of a synchronizer is not simulated there. A crossing with a quiet time
+  of 34 cycles, one under the smallest safe 35, passes all 200 seeds of the crossing copy.
+* The held wait keeps 3 wait states of margin at 13.635 ns. A quiet time of 100 cycles passes there, and one of
+  128 cycles, the longest that the crossing's counter holds, reached the bound of 17 in seeds 1 to 100 without
+  passing it. The check of the held wait is seen to fail only at 2.5 ns.
+* A quiet time of 1 cycle fails no seed at the grade's clocks. Release 1.1's ranges catch it only at about
+  equal clocks, which the grade does not allow.
+* No bad input fails the check start between the two answers, as in release 1.1.
+
 Flat timing
 -----------
 

@@ -225,18 +225,20 @@ port-bench-eco: $(PORT_ECO_LIST)
 # check named for it. Every seed that ran must end in the bench's own verdict.
 
 # port_fault: name, source, sed program, messages separated by ;, file list
+PORT_FAULTS = $(PORT_BUILD)/faults
+
 define port_fault
-	@mkdir -p $(PORT_BUILD)/faults/$(1) && rm -f $(PORT_BUILD)/faults/$(1)/seed*.log
-	@sed '$(3)' $(2) > $(PORT_BUILD)/faults/$(1)/$(notdir $(2))
-	@cmp -s $(2) $(PORT_BUILD)/faults/$(1)/$(notdir $(2)) && { echo "port: FAIL, the copy $(1) was not made"; exit 1; } || true
-	@sed 's#^.*/$(notdir $(2))$$#$(PORT_BUILD)/faults/$(1)/$(notdir $(2))#' $(5) > $(PORT_BUILD)/faults/$(1)/files.f
+	@mkdir -p $(PORT_FAULTS)/$(1) && rm -f $(PORT_FAULTS)/$(1)/seed*.log
+	@sed '$(3)' $(2) > $(PORT_FAULTS)/$(1)/$(notdir $(2))
+	@cmp -s $(2) $(PORT_FAULTS)/$(1)/$(notdir $(2)) && { echo "port: FAIL, the copy $(1) was not made"; exit 1; } || true
+	@sed 's#^.*/$(notdir $(2))$$#$(PORT_FAULTS)/$(1)/$(notdir $(2))#' $(5) > $(PORT_FAULTS)/$(1)/files.f
 	@echo "port: fault $(1): running"
 	@echo '$(strip $(4))' | tr ';' '\n' | while read -r message; do \
-	    seed=$$($(call bench_until_message,$(PORT_BUILD)/faults/$(1)/files.f,mc_register_port_tb,$(PORT_BUILD)/faults/$(1),FAIL $$message:)); \
+	    seed=$$($(call bench_until_message,$(PORT_FAULTS)/$(1)/files.f,mc_register_port_tb,$(PORT_FAULTS)/$(1),FAIL $$message:)); \
 	    if [ -z "$$seed" ]; then echo "port: FAIL, no seed failed the fault $(1) with '$$message'"; exit 1; fi; \
 	    echo "port: fault $(1) failed seed $$seed with '$$message', as it must"; \
 	done
-	@grep -L -E '$(PORT_VERDICT)' $(PORT_BUILD)/faults/$(1)/seed*.log | grep . \
+	@grep -L -E '$(PORT_VERDICT)' $(PORT_FAULTS)/$(1)/seed*.log | grep . \
 	    && { echo "port: FAIL, a seed of the fault $(1) ended without a verdict of the bench"; exit 1; } || true
 endef
 
@@ -281,3 +283,129 @@ port-bench-faults: $(PORT_ECO_LIST) $(call content,tb/unit/mc_register_port.f $(
 	@echo "port: every bad input failed its check"
 
 .PHONY: port-bench port-bench-eco port-bench-faults
+
+# Crossing and port benches of release 1.2
+# The grade keeps release 1.1's slowest hclk of 13.635 ns, which is 16.4 periods of its 833 ps clk, while both
+# benches draw their clocks from release 1.1's ranges with the slowest hclk at 15 clk periods. Each bench runs
+# from a copy in which only the clock selection is changed, and for the port bench the range of clocks in which
+# it runs its release 1.1 cases. Every seed takes clk at the grade's period and hclk at 2.5 ns or 13.635 ns
+# with even odds, and every check is kept. The copy fails unless each sed expression changed exactly one line.
+# The grade's period is read from its clock constraint, spelled out here because the grade's settings are read
+# later.
+GRADE_BENCH_CLOCK_SDC = constraints/clock_1200.sdc
+GRADE_BENCH_CLK = $(shell sed -n 's/^set clk_period \([0-9][0-9]*\)$$/\1/p' $(GRADE_BENCH_CLOCK_SDC))
+GRADE_BENCH_HCLK = 2500
+GRADE_BENCH_SLOW_HCLK = 13635
+GRADE_BENCH_CLOCKS = $(GRADE_BENCH_CLK) ps with hclk at $(GRADE_BENCH_HCLK) or $(GRADE_BENCH_SLOW_HCLK) ps
+
+# bench_1200: release 1.1's bench, command that prints its file list, build folder, sed expressions
+define bench_1200
+	@test -n "$(GRADE_BENCH_CLK)" || { echo "$(notdir $(1)): FAIL, no clk period in $(GRADE_BENCH_CLOCK_SDC)"; exit 1; }
+	@mkdir -p $(3)
+	sed $(4) $(1) > $(3)/$(notdir $(1))
+	@changed=$$(diff $(1) $(3)/$(notdir $(1)) | grep -c '^>'); \
+	if [ "$$changed" -ne $(words $(filter -e,$(4))) ]; then \
+	    echo "$(notdir $(1)): FAIL, the clock selection changed $$changed lines, not $(words $(filter -e,$(4)))"; exit 1; fi
+	$(2) | sed 's#^.*/$(notdir $(1))$$#$(3)/$(notdir $(1))#' > $@
+	@grep -qx '$(3)/$(notdir $(1))' $@ || { echo "$(notdir $(1)): FAIL, the file list misses the copy"; exit 1; }
+endef
+
+# clock_pairs: log folder, bench, field of hclk in the bench's first line, field of the edge offset (0 for none);
+# prints, for each hclk period, the seeds, how many failed or had their first edges together, and the longest
+# closed clear, and fails unless both periods ran
+clock_pairs = awk -v bench=$(2) '$$1 == bench ":" && $$2 == "seed" { hclk[FILENAME] = $$$(3); \
+	    if (/coincident edges/ || ($(4) && $$$(4) == 0)) aligned[hclk[FILENAME]]++ } \
+	/longest closed clear/ { if ($$(NF - 2) > closed[FILENAME]) closed[FILENAME] = $$(NF - 2) } \
+	/: FAIL, [0-9]+ failures$$/ { failed[FILENAME] = 1 } \
+	/release 1.1 cases not run/ { skipped[FILENAME] = 1 } \
+	END { for (name in hclk) { period = hclk[name]; seeds[period]++; failures[period] += failed[name]; \
+	        skips[period] += skipped[name]; if (closed[name] > longest[period]) longest[period] = closed[name] } \
+	    for (period in seeds) { periods++; \
+	        printf "%s: clk $(GRADE_BENCH_CLK) ps, hclk %s ps: %d seeds, %d failed, %d with the first edges together", \
+	            bench, period, seeds[period], failures[period], aligned[period]; \
+	        if (bench == "handshake") printf ", longest closed clear %d clk cycles", longest[period]; \
+	        else printf ", release 1.1 cases skipped in %d", skips[period]; \
+	        printf "\n" } \
+	    if (periods != 2) { printf "%s: FAIL, the seeds ran at %d hclk periods, not 2\n", bench, periods; exit 1 } }' \
+	$(1)/seed*.log
+
+# Crossing bench
+HANDSHAKE_1200_BUILD = $(CHECKS_BUILD)/handshake_1200
+HANDSHAKE_1200_LIST = $(HANDSHAKE_1200_BUILD)/files.f
+HANDSHAKE_ECO_FILES = sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/unit/mc_handshake.f
+HANDSHAKE_1200_CLOCKS = \
+	-e 's/^        mode = between(0, 4);$$/        mode = 4 * between(0, 1);/' \
+	-e 's/clk_period  = between(850, 950);/clk_period  = $(GRADE_BENCH_CLK);/' \
+	-e 's/hclk_period = between(2400, 2600);/hclk_period = $(GRADE_BENCH_HCLK);/' \
+	-e 's/clk_period  = between(800, 1000);/clk_period  = $(GRADE_BENCH_CLK);/' \
+	-e 's/hclk_period = 15 \* clk_period;/hclk_period = $(GRADE_BENCH_SLOW_HCLK);/'
+
+# The short copy's quiet time is the longest closed clear that the bench reaches at 13.635 ns,
+# ceil(2 T_hclk / T_clk) = 33 clk cycles, two under the grade's smallest safe quiet time of 35.
+HANDSHAKE_1200_SHORT_SETTLE = 33
+HANDSHAKE_1200_SHORT = a quiet time of $(HANDSHAKE_1200_SHORT_SETTLE) cycles in release 1.2 at $(GRADE_BENCH_CLOCKS)
+
+$(HANDSHAKE_1200_LIST): $(ECO_SOURCES_DONE) $(call content,mk/checks.mk $(GRADE_BENCH_CLOCK_SDC))
+	$(call bench_1200,$(ECO_SRC)/tb/unit/mc_handshake_tb.sv,$(HANDSHAKE_ECO_FILES),$(HANDSHAKE_1200_BUILD),\
+	    $(HANDSHAKE_1200_CLOCKS))
+
+handshake-bench-1200: $(HANDSHAKE_1200_LIST)
+	@echo "handshake: $(HANDSHAKE_SEEDS) seeds of the crossing bench on release 1.2 at $(GRADE_BENCH_CLOCKS)"
+	@rm -f $(HANDSHAKE_1200_BUILD)/logs/seed*.log
+	@failed=$$($(call handshake_seeds,$(HANDSHAKE_1200_LIST),$(HANDSHAKE_1200_BUILD)/logs)); \
+	$(call clock_pairs,$(HANDSHAKE_1200_BUILD)/logs,handshake,8,15) || exit 1; \
+	if [ "$$failed" -ne 0 ]; then echo "handshake: FAIL, $$failed seeds failed, see $(HANDSHAKE_1200_BUILD)/logs"; exit 1; fi
+	@$(call handshake_verdicts,$(HANDSHAKE_1200_BUILD)/logs)
+	@echo "handshake: PASS on release 1.2 at $(GRADE_BENCH_CLOCKS)"
+
+handshake-bench-short-1200: $(HANDSHAKE_1200_LIST)
+	$(call handshake_expect_failure,$(HANDSHAKE_1200_BUILD)/short,$(HANDSHAKE_1200_SHORT_SETTLE),$(HANDSHAKE_1200_SHORT),$(ECO_SRC)/,$(HANDSHAKE_1200_LIST))
+	@$(call clock_pairs,$(HANDSHAKE_1200_BUILD)/short/logs,handshake,8,15)
+
+# Port bench
+# The copy also raises the upper end of the range in which the bench runs its release 1.1 cases, from 15 clk
+# periods to the grade's slowest hclk of 13.635 ns. The bench's range is release 1.1's, and the grade's
+# specification allows hclk down to 73.3 MHz, so without it every seed at 13.635 ns would skip those cases and
+# their checks. The bounds keep the bench's own formulas.
+PORT_1200_BUILD = $(CHECKS_BUILD)/port_1200
+PORT_1200_LIST = $(PORT_1200_BUILD)/files.f
+PORT_1200_CLOCKS = \
+	-e 's/^        ratio = span(0, 4);$$/        ratio = 4 * span(0, 1);/' \
+	-e 's/{850, 2000, 900, 500, 800}/{$(GRADE_BENCH_CLK), 2000, 900, 500, $(GRADE_BENCH_CLK)}/' \
+	-e 's/{950, 4000, 1600, 5000, 1000}/{$(GRADE_BENCH_CLK), 4000, 1600, 5000, $(GRADE_BENCH_CLK)}/' \
+	-e 's/{2400, 800, 900, 500, 0}/{$(GRADE_BENCH_HCLK), 800, 900, 500, 0}/' \
+	-e 's/{2600, 1600, 1600, 5000, 0}/{$(GRADE_BENCH_HCLK), 1600, 1600, 5000, 0}/' \
+	-e 's/hclk_period = ratio == 4 ? 15 \* clk_period :/hclk_period = ratio == 4 ? $(GRADE_BENCH_SLOW_HCLK) :/' \
+	-e 's/ hclk_period <= 15 \* clk_period;$$/ hclk_period <= $(GRADE_BENCH_SLOW_HCLK);/'
+
+$(PORT_1200_LIST): $(PORT_ECO_LIST) $(call content,mk/checks.mk $(GRADE_BENCH_CLOCK_SDC))
+	$(call bench_1200,$(ECO_SRC)/tb/unit/mc_register_port_tb.sv,cat $(PORT_ECO_LIST),$(PORT_1200_BUILD),$(PORT_1200_CLOCKS))
+
+port-bench-1200: $(PORT_1200_LIST)
+	$(call port_bench,$(PORT_1200_BUILD)/logs,$(PORT_1200_LIST),release 1.2 at $(GRADE_BENCH_CLOCKS))
+	@$(call clock_pairs,$(PORT_1200_BUILD)/logs,port,10,0)
+	@grep -L '^port: release 1.1 cases run' $(PORT_1200_BUILD)/logs/seed*.log | grep . \
+	    && { echo "port: FAIL, the seeds above skipped the cases of release 1.1"; exit 1; } || true
+
+# Bad input of the port bench
+# A core that executes while it still follows the request toggle runs requests twice, which the checks of every
+# seed must catch at each hclk. The bench's own ratio plusarg holds every seed of a list at one clock pair, 0 for
+# 2.5 ns and 4 for 13.635 ns.
+$(PORT_1200_BUILD)/ratio_%.f: $(PORT_1200_LIST)
+	{ echo '+ratio=$*'; cat $<; } > $@
+
+# port_fault_1200: hclk period, ratio of the bench
+define port_fault_1200
+	$(call port_fault,execute_while_following_hclk_$(1),$(PORT_ECO_CROSSING),s/if (!core_rst_n || follow) begin/if (!core_rst_n) begin/,\
+	    executed twice,$(PORT_1200_BUILD)/ratio_$(2).f)
+	@grep -L 'hclk $(1) ps' $(PORT_FAULTS)/execute_while_following_hclk_$(1)/seed*.log | grep . \
+	    && { echo "port: FAIL, a seed of the fault ran at another hclk than $(1) ps"; exit 1; } || true
+endef
+
+port-bench-fault-1200: PORT_FAULTS = $(PORT_1200_BUILD)/faults
+port-bench-fault-1200: $(PORT_1200_BUILD)/ratio_0.f $(PORT_1200_BUILD)/ratio_4.f
+	$(call port_fault_1200,$(GRADE_BENCH_HCLK),0)
+	$(call port_fault_1200,$(GRADE_BENCH_SLOW_HCLK),4)
+	@echo "port: the planted fault failed on release 1.2 at $(GRADE_BENCH_CLOCKS), as it must"
+
+.PHONY: handshake-bench-1200 handshake-bench-short-1200 port-bench-1200 port-bench-fault-1200

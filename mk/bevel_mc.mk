@@ -77,18 +77,21 @@ top-bumps: $(TOP_PLACED_DEF)
 
 # Floorplan and scan targets on both levels, and the check's own bad inputs
 # The partition's DEF comes through its phony target, whose name does not depend on the order of the includes.
+# The settings are the stage scripts and the limits that the level's build reads, so that a grade's check
+# reads the grade's.
 FLOORPLAN_CHECK_CELLS = --lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 FLOORPLAN_CHECK_TOP = $(FLOORPLAN_CHECK_CELLS) --lef $(TOP_PIPE_LEF) \
-	--floorplan-settings flow/bevel_mc/floorplan.tcl --place-settings flow/bevel_mc/place.tcl \
-	--limits signoff/bevel_mc.limits.toml
+	--floorplan-settings $(call top_script,floorplan) --place-settings $(call top_script,place) \
+	--limits $(TOP_SIGNOFF_CONFIG:.toml=.limits.toml)
 FLOORPLAN_CHECK_PIPE = $(FLOORPLAN_CHECK_CELLS) --lef $(ASAP7)/lef/fakeram_256x64.lef \
-	--floorplan-settings flow/mc_pipe/floorplan.tcl --place-settings flow/mc_pipe/global_place.tcl \
-	--limits signoff/mc_pipe.limits.toml
+	--floorplan-settings $(call pipe_script,floorplan) --place-settings $(call pipe_script,global_place) \
+	--limits $(PIPE_SIGNOFF_CONFIG:.toml=.limits.toml)
+FLOORPLAN_TOP_CASES = $(addprefix tests/cases/,turned_partition missing_supply slice_outside_band)
 
 check-floorplan: $(TOP_PLACED_DEF) pipe-place
 	python3 tests/check_floorplan.py pipe $(PIPE_PLACED_DEF) $(FLOORPLAN_CHECK_PIPE)
 	python3 tests/check_floorplan.py top $(TOP_PLACED_DEF) $(FLOORPLAN_CHECK_TOP)
-	tests/check_floorplan_cases.sh $(TOP_PLACED_DEF) $(FLOORPLAN_CHECK_TOP)
+	tests/check_floorplan_cases.sh top $(TOP_PLACED_DEF) $(TOP_BUILD)/cases "$(FLOORPLAN_TOP_CASES)" $(FLOORPLAN_CHECK_TOP)
 .PHONY: check-floorplan
 
 # Pictures of the placed and the routed top, with the supply grid hidden

@@ -69,6 +69,52 @@ signoff-eco-checks:
 check-floorplan-eco: $(ECO_FINAL_DEF)
 	python3 tests/check_floorplan.py top $(ECO_FINAL_DEF) $(FLOORPLAN_CHECK_TOP)
 
+# Release 1.2: the own checks on the 1200 MHz grade
+# The checks of release 1.0 run again with their inputs and folders pointed at the grade's layouts and sign-off
+# runs, and flat timing reads the grade's constraints, which take the period from the grade's clock. The
+# crossing and port benches run from their copies at the grade's clocks.
+GRADE_CHECKS_BUILD = build/checks_1200
+GRADE_FLAT_BUILD = build/flat_1200
+GRADE_PIPE_SIGNOFF_OUT = build/signoff/mc_pipe_1200
+GRADE_TOP_SIGNOFF_OUT = build/signoff/bevel_mc_1200
+GRADE_CHECK_SETTINGS = CHECKS_BUILD=$(GRADE_CHECKS_BUILD) CHECKS_PIPE_BUILD=$(GRADE_PIPE_BUILD) \
+	SCAN_SHIFT_TOP_NETLIST=$(GRADE_TOP_BUILD)/final.v SCAN_SHIFT_TOP_CHAINS=$(GRADE_TOP_BUILD)/scan_chains.txt \
+	FOUR_STATE_TOP_NETLIST=$(GRADE_TOP_BUILD)/synth.v SLVT_TOP_DEF=$(GRADE_TOP_BUILD)/final.def \
+	FLAT_BUILD=$(GRADE_FLAT_BUILD) FLAT_SDC=flow/flat/func_1200.sdc \
+	FLAT_PIPE_NETLIST=$(GRADE_PIPE_SIGNOFF_OUT)/layout/final.v FLAT_PIPE_PARASITICS=$(GRADE_PIPE_SIGNOFF_OUT)/parasitics \
+	FLAT_TOP_NETLIST=$(GRADE_TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_PARASITICS=$(GRADE_TOP_SIGNOFF_OUT)/parasitics
+
+signoff-grade-checks:
+	$(MAKE) $(GRADE_CHECK_SETTINGS) scan-shift-pipe scan-shift-top four-state-pipe four-state-top slvt-pipe slvt-top \
+	    check-floorplan-1200 flat-timing handshake-bench-1200 handshake-bench-short-1200 port-bench-1200
+
+# Floorplan targets of the grade on its placed layouts
+# Both levels must also keep release 1.0's die, signal pins, blocks and committed pin orders, and the partition
+# its utilization of 53 +- 3%. The check reads the stage scripts and limits that the grade's build reads, and
+# its bad inputs are made from the grade's partition.
+GRADE_FLOORPLAN_PIPE_DEF = $(GRADE_PIPE_BUILD)/7_place.def
+GRADE_FLOORPLAN_TOP_DEF = $(GRADE_TOP_BUILD)/place.def
+GRADE_FLOORPLAN_PIPE_LEF = $(GRADE_PIPE_BUILD)/views/mc_pipe.lef
+GRADE_FLOORPLAN_PIPE = $(FLOORPLAN_CHECK_PIPE) --utilization 53 --utilization-tolerance 3 \
+	--reference-def build/mc_pipe/7_place.def --pin-order doc/pin_order/mc_pipe.pin_order
+GRADE_FLOORPLAN_TOP = $(FLOORPLAN_CHECK_TOP) \
+	--reference-def build/bevel_mc/place.def --pin-order doc/pin_order/bevel_mc.pin_order
+GRADE_FLOORPLAN_CASES = $(addprefix tests/cases/,pin_moved_one_track swapped_pins wider_outline utilization_over_band)
+
+# grade_setting: variable; the value that the grade's build gives it
+grade_setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(GRADE_SETTINGS)))
+
+check-floorplan-1200: PIPE_STAGE_DIR = $(call grade_setting,PIPE_STAGE_DIR)
+check-floorplan-1200: TOP_STAGE_DIR = $(call grade_setting,TOP_STAGE_DIR)
+check-floorplan-1200: PIPE_SIGNOFF_CONFIG = $(call grade_setting,PIPE_SIGNOFF_CONFIG)
+check-floorplan-1200: TOP_SIGNOFF_CONFIG = $(call grade_setting,TOP_SIGNOFF_CONFIG)
+check-floorplan-1200: TOP_PIPE_LEF = $(GRADE_FLOORPLAN_PIPE_LEF)
+check-floorplan-1200: $(GRADE_FLOORPLAN_PIPE_DEF) $(GRADE_FLOORPLAN_TOP_DEF) $(GRADE_FLOORPLAN_PIPE_LEF)
+	python3 tests/check_floorplan.py pipe $(GRADE_FLOORPLAN_PIPE_DEF) $(GRADE_FLOORPLAN_PIPE)
+	python3 tests/check_floorplan.py top $(GRADE_FLOORPLAN_TOP_DEF) $(GRADE_FLOORPLAN_TOP)
+	tests/check_floorplan_cases.sh pipe $(GRADE_FLOORPLAN_PIPE_DEF) $(GRADE_CHECKS_BUILD)/floorplan_cases \
+	    "$(GRADE_FLOORPLAN_CASES)" $(GRADE_FLOORPLAN_PIPE)
+
 signoff:
 	$(MAKE) pipe-gds pipe-views
 	$(MAKE) -j 2 signoff-pipe-run signoff-eco-layout
@@ -78,4 +124,5 @@ signoff:
 	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-eco-checks || status=1; \
 	exit $$status
 .PHONY: signoff signoff-pipe signoff-pipe-run signoff-top signoff-top-layout signoff-checks signoff-eco-layout \
-	signoff-eco signoff-top-pair-run signoff-eco-pair-run signoff-eco-checks check-floorplan-eco
+	signoff-eco signoff-top-pair-run signoff-eco-pair-run signoff-eco-checks check-floorplan-eco \
+	signoff-grade-checks check-floorplan-1200

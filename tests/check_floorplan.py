@@ -6,6 +6,7 @@ import re
 import sys
 import tomllib
 from collections import defaultdict
+from itertools import zip_longest
 from pathlib import Path
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -112,6 +113,7 @@ def read_def(path):
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
+            "ports": [port_shapes(port, scale) for port in (item.split("+ PORT")[1:] or [item])],
         }
 
     for item in statements(parts["NETS"]):
@@ -125,6 +127,35 @@ def read_def(path):
     rows = [(int(x) / scale, int(y) / scale) for x, y in rows]
     design["rows"] = rows
     return design
+
+
+def port_shapes(port, scale):
+    # Shapes of one pin port as placed, with the placement's orientation
+    place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+    shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+    return {
+        "x": int(place.group(2)) / scale if place else None,
+        "y": int(place.group(3)) / scale if place else None,
+        "orient": place.group(4) if place else None,
+        "shapes": [(layer, *(int(value) / scale for value in box)) for layer, *box in shapes],
+    }
+
+
+def pin_boxes(name, pin):
+    # Absolute boxes of a pin, layer first
+    boxes = []
+    for port in pin["ports"]:
+        if port["x"] is None:
+            continue
+        if port["orient"] != "N":
+            raise Failure(f"pin {name} is placed with orientation {port['orient']}, which the check does not read")
+        for layer, x0, y0, x1, y1 in port["shapes"]:
+            boxes.append((layer, round(port["x"] + x0, 4), round(port["y"] + y0, 4), round(port["x"] + x1, 4), round(port["y"] + y1, 4)))
+    return sorted(boxes)
+
+
+def signal_pins(design):
+    return {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
 
 
 def orientation_size(size, orient):
@@ -303,7 +334,7 @@ def check_top(check, design, macros, args):
     check.expect(not intruders, f"no cell within {halo_x} x {halo_y} um of a partition ({len(intruders)} found{': ' + ', '.join(intruders[:3]) if intruders else ''})")
 
     check.step("pin sides")
-    pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    pins = signal_pins(design)
     unplaced = [name for name, pin in pins.items() if pin["x"] is None]
     check.expect(not unplaced, f"every pin is placed ({len(unplaced)} unplaced)")
     if unplaced:
@@ -368,7 +399,9 @@ def check_pipe(check, design, macros, args):
     cell_area = sum(m["size"][0] * m["size"][1] for name, c, m in placed_cells(design, macros)
                     if not re.match(r"(TAPCELL|FILLER|DECAP)", c["master"]))
     utilization = 100 * cell_area / (width * height - macro_area)
-    check.expect(50.0 <= utilization <= 56.0, f"standard cells fill {utilization:.1f}% of the outline less the macros (53 +- 3)")
+    low, high = args.utilization - args.utilization_tolerance, args.utilization + args.utilization_tolerance
+    check.expect(low <= utilization <= high, f"standard cells fill {utilization:.1f}% of the outline less the macros "
+                 f"({args.utilization:g} +- {args.utilization_tolerance:g})")
 
     check.step("macros")
     banks = {}
@@ -402,7 +435,7 @@ def check_pipe(check, design, macros, args):
     check.expect(not intruders, f"no cell within {halo} um of a macro ({len(intruders)} found{': ' + ', '.join(intruders[:3]) if intruders else ''})")
 
     check.step("pin sides")
-    pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    pins = signal_pins(design)
     sides = {name: pin_side(pin, die) for name, pin in pins.items() if pin["x"] is not None}
     check.expect(len(sides) == len(pins) and all(side == "S" for side in sides.values()),
                  f"all {len(pins)} signal pins on the spine edge (south in the partition's frame)")
@@ -421,6 +454,87 @@ def check_pipe(check, design, macros, args):
     check_scan(check, design, macros, [0, 1, 2, 3], {c: "clk" for c in range(4)})
 
 
+def check_reference(check, design, macros, path):
+    check.step(f"outline, pins and blocks of {path}")
+    reference = read_def(path)
+    check.expect(design["die"] == reference["die"],
+                 "die ({:.3f} {:.3f}) ({:.3f} {:.3f}) um, the reference's ({:.3f} {:.3f}) ({:.3f} {:.3f})".format(*design["die"], *reference["die"]))
+
+    pins, wanted = signal_pins(design), signal_pins(reference)
+    missing, extra = sorted(set(wanted) - set(pins)), sorted(set(pins) - set(wanted))
+    check.expect(not missing and not extra, f"the reference's {len(wanted)} signal pins ({len(missing)} missing"
+                 f"{': ' + ', '.join(missing[:3]) if missing else ''}, {len(extra)} extra{': ' + ', '.join(extra[:3]) if extra else ''})")
+    moved = []
+    for name in sorted(set(pins) & set(wanted)):
+        here, there = pin_boxes(name, pins[name]), pin_boxes(name, wanted[name])
+        if here == there:
+            continue
+        if len(here) == len(there) == 1 and here[0][0] == there[0][0]:
+            moved.append(f"{name} by ({here[0][1] - there[0][1]:+.3f}, {here[0][2] - there[0][2]:+.3f}) um")
+        else:
+            moved.append(f"{name} has {len(here)} shapes on {', '.join(box[0] for box in here) or 'no layer'}")
+    check.expect(not moved, f"every signal pin has the reference's shape and place ({len(moved)} differ"
+                 f"{': ' + ', '.join(moved[:3]) if moved else ''})")
+
+    def blocks(level):
+        return {name: (c["master"], c["x"], c["y"], c["orient"]) for name, c in level["components"].items()
+                if macros.get(c["master"], {}).get("class", "").startswith("BLOCK")}
+
+    placed, planned = blocks(design), blocks(reference)
+    changed = sorted(name for name in set(placed) | set(planned) if placed.get(name) != planned.get(name))
+    check.expect(planned and not changed, f"the reference's {len(planned)} blocks in their places ({len(changed)} differ"
+                 f"{': ' + ', '.join(changed[:3]) if changed else ''})")
+
+
+def pin_order(design):
+    # Signal pins edge by edge as the hand-off writes them: the west and east edges from north to south, the
+    # north and south edges from west to east, and a pin within 1 um of the west or east side counted there.
+    # Two pins at one place would keep the DEF's order here and the database's there, which can differ.
+    die = design["die"]
+    rows = {"W": [], "N": [], "S": [], "E": []}
+    for name, pin in signal_pins(design).items():
+        boxes = pin_boxes(name, pin)
+        if not boxes:
+            raise Failure(f"pin {name} is not placed, so the pin order can't be read")
+        x = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2 - die[0]
+        y = (min(box[2] for box in boxes) + max(box[4] for box in boxes)) / 2 - die[1]
+        edge = "W" if x < 1.0 else "E" if x > die[2] - die[0] - 1.0 else "S" if y < 1.0 else "N"
+        rows[edge].append((-y if edge in "WE" else x, name))
+    return {edge: [name for _, name in sorted(row, key=lambda item: item[0])] for edge, row in rows.items()}
+
+
+def read_pin_order(path):
+    rows = {}
+    edge = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line in ("#W", "#N", "#S", "#E"):
+            edge = line[1:]
+            rows[edge] = []
+        elif line.startswith("# ") and edge is None:
+            continue
+        elif edge is None or not re.fullmatch(r"\S+", line):
+            raise Failure(f"{path} line {number} is not a pin of an edge: {line}")
+        else:
+            rows[edge].append(line)
+    if sorted(rows) != sorted("WNSE"):
+        raise Failure(f"{path} lacks an edge ({', '.join(sorted(rows))} found)")
+    return rows
+
+
+def check_pin_order(check, design, path):
+    check.step(f"pin order of {path}")
+    placed, committed = pin_order(design), read_pin_order(path)
+    differences = []
+    for edge in "WNSE":
+        for place, (here, there) in enumerate(zip_longest(placed[edge], committed[edge]), 1):
+            if here != there:
+                differences.append(f"{edge} edge place {place}: {here or 'nothing'}, the file has {there or 'nothing'}")
+                break
+    count = sum(len(row) for row in placed.values())
+    check.expect(not differences, f"{count} signal pins in the committed order"
+                 f"{' (' + '; '.join(differences) + ')' if differences else ''}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to the floorplan and scan targets.")
     parser.add_argument("level", choices=["top", "pipe"])
@@ -429,6 +543,10 @@ def main():
     parser.add_argument("--floorplan-settings", required=True, help="floorplan script that sets the halos")
     parser.add_argument("--place-settings", required=True, help="placement script that sets the routing layers")
     parser.add_argument("--limits", required=True, help="locked limits of the level")
+    parser.add_argument("--utilization", type=float, default=53.0, help="utilization target of the partition in percent")
+    parser.add_argument("--utilization-tolerance", type=float, default=3.0, help="allowed distance from it in percent")
+    parser.add_argument("--reference-def", help="placed DEF whose die, signal pins and blocks the level must keep")
+    parser.add_argument("--pin-order", help="committed pin order that the level's signal pins must follow")
     args = parser.parse_args()
 
     check = Check()
@@ -438,6 +556,10 @@ def main():
         design = read_def(args.def_file)
         print(f"  {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
         (check_top if args.level == "top" else check_pipe)(check, design, macros, args)
+        if args.reference_def:
+            check_reference(check, design, macros, args.reference_def)
+        if args.pin_order:
+            check_pin_order(check, design, args.pin_order)
     except (Failure, OSError, KeyError, ValueError) as error:
         print(f"check_floorplan: FAIL, could not check: {error}")
         return 2

@@ -2,22 +2,34 @@
 # Bad inputs for the floorplan check
 
 set -u
-placed=$1
-shift
-work=build/bevel_mc/cases
+
+# Level, placed DEF, work folder and case folders, then the check's own options
+level=$1
+placed=$2
+work=$3
+cases=$4
+shift 4
 mkdir -p $work
 status=0
 
-for case in tests/cases/turned_partition tests/cases/missing_supply tests/cases/slice_outside_band; do
+for case in $cases; do
     name=$(basename $case)
     echo "check_floorplan_cases: $name"
     sed -f $case/edit.sed $placed > $work/$name.def
-    python3 tests/check_floorplan.py top $work/$name.def "$@" > $work/$name.log 2>&1
+
+    # Refuse a case whose edit found nothing to change, because the check would then judge the good layout
+    if cmp -s $placed $work/$name.def; then
+        echo "  FAIL  the edit changed nothing in $placed"
+        status=1
+        continue
+    fi
+
+    python3 tests/check_floorplan.py $level $work/$name.def "$@" > $work/$name.log 2>&1
     result=$?
     if [ $result -eq 0 ]; then
         echo "  FAIL  the check passed a bad input"
         status=1
-    elif ! grep -qxF "$(cat $case/expect.txt)" $work/$name.log; then
+    elif ! grep -qF "$(cat $case/expect.txt)" $work/$name.log; then
         echo "  FAIL  the check failed without printing: $(cat $case/expect.txt)"
         status=1
     else

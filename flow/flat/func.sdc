@@ -1,8 +1,16 @@
 # bevel_mc functional mode, flat
 
+# Clock periods in ps
+# The flat constraints of a grade (flow/flat/func_1200.sdc) set clk_period from the grade's clock first and then
+# read this file, so only releases 1.0 and 1.1 take 909 ps here.
+if {![info exists clk_period]} {
+    set clk_period 909
+}
+set hclk_period 2500
+
 # Clocks
-create_clock -name clk -period 909 [get_ports clk]
-create_clock -name hclk -period 2500 [get_ports hclk]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
@@ -73,35 +81,37 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# Scan ports, a quarter of the chain's clock
+# Scan ports, a quarter of the chain's clock, rounded up
+set core_scan_budget [expr {int(ceil($clk_period / 4.0))}]
+set fabric_scan_budget [expr {int(ceil($hclk_period / 4.0))}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 36} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 228 [get_ports $core_scan_in]
+set_input_delay {*}$core -max $core_scan_budget [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 228 [get_ports $core_scan_out]
+set_output_delay {*}$core -max $core_scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric -max 625 [get_ports {scan_in[36]}]
+set_input_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_in[36]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$fabric -max 625 [get_ports {scan_out[36]}]
+set_output_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_out[36]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[36]}]
 
 # Scan controls, which reach the registers of both clocks
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 228 $scan_controls
+set_input_delay {*}$core -max $core_scan_budget $scan_controls
 set_input_delay {*}$core -min 0 $scan_controls
-set_input_delay {*}$fabric -max 625 -add_delay $scan_controls
+set_input_delay {*}$fabric -max $fabric_scan_budget -add_delay $scan_controls
 set_input_delay {*}$fabric -min 0 -add_delay $scan_controls
 
 # Resets
 # Bound each raw reset to one period of its own clock and drop its hold and removal checks, because both are
 # asynchronous inputs. Assertion reaches the handshake gates at once (for hresetn also the AHB-Lite response,
 # whose 1250 ps output budget counts inside the bound), and release passes a two-stage reset synchronizer.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Cut the reset's path through each partition's handshake gates
@@ -116,7 +126,7 @@ set_false_path -through [get_pins u_pipe*/rst_n] \
 # Bound every path between the clocks to one core period and drop their hold checks, because the only paths
 # are the request and acknowledge toggles into two-stage synchronizers and the words held stable behind them,
 # which are read at least two edges of the receiving clock after their toggle.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -21,34 +21,45 @@ GRADE_RTL = $(addprefix $(ECO_SRC)/,$(wildcard rtl/*.sv))
 GRADE_PIPE_RTL = $(addprefix $(ECO_SRC)/,$(PIPE_RTL))
 GRADE_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
-# Synthesis effort of the grade's partition
+# Synthesis effort of the grade's partition, and the threads of each layout run
+# Runs repeat exactly only at one thread count, so the grade's layouts keep eight.
 GRADE_EFFORT = high
+GRADE_THREADS = 8
 
 GRADE_CLOCK_SDC = constraints/clock_1200.sdc
 GRADE_PIPE_CONSTRAINTS = constraints/mc_pipe_1200/func.sdc $(GRADE_CLOCK_SDC) constraints/mc_pipe/shift.sdc \
 	constraints/mc_pipe/ports.sdc
 GRADE_TOP_SDC = constraints/bevel_mc_1200/func.sdc
 GRADE_TOP_SHIFT_SDC = constraints/bevel_mc_1200/shift.sdc
+GRADE_TOP_BUDGET_SDC = constraints/bevel_mc_1200/budgets.sdc
 
 # Settings of the grade's own make
-# The top's partition budgets (constraints/bevel_mc/budgets.sdc) take the period from the clock, so the grade
-# reads release 1.0's file.
+# The top's partition budgets of release 1.0 take the period from the clock, and the grade's file reads them and
+# moves the reset's share.
 GRADE_SETTINGS = \
 	PIPE_BUILD=$(GRADE_PIPE_BUILD) PIPE_RTL="$(GRADE_PIPE_RTL)" \
 	PIPE_FUNC_SDC=constraints/mc_pipe_1200/func.sdc PIPE_CONSTRAINTS="$(GRADE_PIPE_CONSTRAINTS)" \
 	PIPE_STAGE_DIR=flow/mc_pipe_1200 PIPE_GRADE_ENV=REFERENCE=$(GRADE_PIPE_REFERENCE) \
 	PIPE_PINS_INPUTS=$(GRADE_PIPE_REFERENCE) PIPE_SIGNOFF_CONFIG=signoff/mc_pipe_1200.toml \
 	TOP_BUILD=$(GRADE_TOP_BUILD) TOP_RTL="$(GRADE_TOP_RTL)" \
-	TOP_SDC=$(GRADE_TOP_SDC) TOP_SHIFT_SDC=$(GRADE_TOP_SHIFT_SDC) \
+	TOP_SDC=$(GRADE_TOP_SDC) TOP_SHIFT_SDC=$(GRADE_TOP_SHIFT_SDC) TOP_BUDGET_SDC=$(GRADE_TOP_BUDGET_SDC) \
 	TOP_TIMING_INPUTS="flow/bevel_mc/scenes.tcl flow/bevel_mc/budget_table.tcl $(GRADE_CLOCK_SDC) $(GRADE_TOP_SDC) \
-	    $(GRADE_TOP_SHIFT_SDC) constraints/bevel_mc/budgets.sdc" \
+	    $(GRADE_TOP_SHIFT_SDC) constraints/bevel_mc/budgets.sdc $(GRADE_TOP_BUDGET_SDC)" \
 	TOP_STAGE_DIR=flow/bevel_mc_1200 TOP_GRADE_ENV=REFERENCE=$(GRADE_TOP_REFERENCE) \
 	TOP_PINS_INPUTS=$(GRADE_TOP_REFERENCE) TOP_SIGNOFF_CONFIG=signoff/bevel_mc_1200.toml \
-	TOP_PIPE_GDS=$(GRADE_PIPE_BUILD)/final.gds PIPE_EFFORT=$(GRADE_EFFORT) PIPE_THREADS=8 TOP_THREADS=8
+	TOP_PIPE_GDS=$(GRADE_PIPE_BUILD)/final.gds PIPE_EFFORT=$(GRADE_EFFORT) \
+	PIPE_THREADS=$(GRADE_THREADS) TOP_THREADS=$(GRADE_THREADS)
 
 # The patched copies come from make eco-sources, whose rules name the top's.
 $(filter-out $(ECO_RTL),$(GRADE_RTL)): $(ECO_SOURCES_DONE) ;
 
 # Any target of release 1.0's rules, made for the grade: make grade-pipe-place, grade-top-final, ...
-grade-%: $(ECO_SOURCES_DONE) $(GRADE_PIPE_REFERENCE) $(GRADE_TOP_REFERENCE)
+# The top's reference needs release 1.0's top through its pins, so only the top's targets wait for it.
+grade-%: $(ECO_SOURCES_DONE) $(GRADE_PIPE_REFERENCE)
 	$(MAKE) $(GRADE_SETTINGS) $*
+
+grade-top-%: $(ECO_SOURCES_DONE) $(GRADE_PIPE_REFERENCE) $(GRADE_TOP_REFERENCE)
+	$(MAKE) $(GRADE_SETTINGS) top-$*
+
+grade-top-synth: $(ECO_SOURCES_DONE) $(GRADE_PIPE_REFERENCE)
+	$(MAKE) $(GRADE_SETTINGS) top-synth

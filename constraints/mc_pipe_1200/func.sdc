@@ -30,14 +30,14 @@ source constraints/mc_pipe/ports.sdc
 # Paths that go through logic between a pin and its register (cmd_valid into the command queue's count)
 # take more than the 133 ps above and are read in the layout's reports.
 #
-# rst_n comes from the top's reset synchronizer near the spine centre through a buffer tree of three
-# stages: 49 + 3 x (45 + 11) = 217, derated 228, with the offset 268, rounded to 300, which does not
-# depend on the period. It also gates the handshake outputs, so that path runs from this budget to the
-# output budget.
+# rst_n comes from the top's reset synchronizer near the spine centre through a buffer tree. Release 1.0
+# gave the top 300 ps for it; at 833 ps the top's routes to the outer columns missed that by up to 25 ps
+# at global route, while the pipe's own reset paths kept 92 ps, so the grade gives the top 350 ps. The
+# reset also gates the handshake outputs, so that path runs from this budget to the output budget.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set top_share 550
-set reset_budget 300
+set reset_budget 350
 
 # Commands
 set_input_delay {*}$outside -max $top_share [get_ports {cmd_valid cmd_x* cmd_y* cmd_w* cmd_h* cmd_mvx* cmd_mvy* cmd_ref* cmd_newpic}]

@@ -345,3 +345,68 @@ top-bench runs named below are those of the release 1.1 configuration (``designs
      - ``reset_access`` (``ID`` during a long core reset and in the first cycle after its release, no wait
        state), ``core_reset`` and ``registers``; the bench's response check on every ``ID`` and unmapped access;
        ``make port-bench-eco``.
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, the 1200 MHz speed grade, was reviewed in the same way, against the requirements, the
+plan of the grade and the released documents, constraints, scripts and run records. The cases were worked
+through the budgets, limits and mode changes at 833 ps. Four faults were shown, numbered as in that review.
+None of the tests and runs that cover them has been run yet, so each is marked as to be run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - A partition sized again from its synthesized area. Release 1.0's floorplan script keeps the width at
+       139.536 um only for an area between -0.21% and +0.18% of release 1.0's. An area 0.56% larger gives a
+       partition 140.400 um wide and a die of 623.808 x 312.120 um (194,703 um2, over the outline goal of
+       194,300 um2), and the centre line, ``clk`` and every partition pin shift by up to 1.73 um, so the
+       grade no longer fits where release 1.1 stands.
+     - high
+     - The outlines of the grade are fixed at 139.536 x 127.440 um and 620.352 x 312.120 um, the pins are
+       placed from release 1.0's pin placement, and the partition's utilization must lie within 53% +- 3%.
+     - To be run: ``make check-floorplan-1200``, which compares the outlines, pin positions and pin orders
+       with release 1.0's and checks the utilization.
+   * - 19
+     - Both raw resets bounded by one core period, as the plan first said. ``hresetn`` reaches
+       ``ahb_hreadyout``, whose output budget is 1,250 ps, so its path would have 833 - 25 - 1,250 = -442 ps
+       in ``func`` before any cell.
+     - medium
+     - Each raw reset is bounded by one period of its own clock in each mode (``rst_n`` 833 ps, ``hresetn``
+       2,500 ps, both 10 ns in ``shift``), and only the bound between the clocks follows ``clk``. The path
+       from ``rst_n`` to the handshake outputs of the west edge, about 600 um long with 448 ps, is read at
+       the first placement.
+     - To be run: the sign-off ``slack`` and ``sdc`` checks on ``bevel_mc_1200`` in both modes, and the
+       report of the ``rst_n`` paths at the grade's first placement, to be recorded in the run records.
+   * - 20
+     - The grade's sign-off beside release 1.0's. A third top sign-off run of about 20 GB, or a second flat
+       timing run of about 15 GB, does not fit in the machine's 47 GB. A whole sign-off run of release
+       1.1's ECO (E1) already ran out of memory with only a scan shift build beside it.
+     - medium
+     - The grade is built and signed off after release 1.1 within the same call, which then takes about
+       4.7 hours plus the grade's repair, so the release run is started on an otherwise idle machine.
+     - To be run: the release run of release 1.2, one ``make signoff`` from a clean checkout, with its time
+       recorded.
+   * - 21
+     - The slowest ``hclk`` given as a fifteenth of ``clk``. At 1.2 GHz that is 80 MHz instead of 73.3 MHz,
+       so a SoC that runs release 1.1 at 75 MHz would have to change its fabric clock. The crossing does not
+       need it, because at 13.635 ns against 833 ps (16.4 periods) the quiet time needs 35 of its 64 cycles,
+       the minimum ``rst_n`` low time is 121.9 ns and the held wait 17 wait states.
+     - medium
+     - The grade's slowest ``hclk`` stays 13.635 ns, and its bounds are derived for up to 16.4 core periods
+       in the specification, section 1200 MHz speed grade.
+     - To be run: ``make handshake-bench-1200`` and ``make port-bench-1200``, the crossing and register
+       port testbenches on the grade's sources at 833 ps with ``hclk`` at 2.5 ns and 13.635 ns.
+
+The review also found that the following hold at 833 ps: the boundary split (258 ps in the partition against
+input paths of about 180 ps and output paths of about 144 ps), the SRAM read path, insertion and spread
+(which do not depend on the period), the partition's ``rst_n`` budget, the hit latency in cycles, scan shift
+at 10 ns, and the crossing with ``hclk`` at 400 MHz (held wait 38, ERROR after 8). The drop was estimated
+within its shares at both levels, and the grade's sign-off runs measure it.

@@ -331,6 +331,53 @@ the edge carries, in run P5's layout:
 
 The partition's supply pins are its M6 straps, which the top's M7 straps meet.
 
+1200 MHz speed grade
+--------------------
+
+Release 1.2 adds a grade of Bevel-MC whose core runs at 1.2 GHz, built as the levels ``mc_pipe_1200`` and
+``bevel_mc_1200`` with the function of release 1.1. The grade is pin-compatible with release 1.1. Its top
+has the same outline (620.352 x 312.120 um), the same pin positions and pin order, and the same bump sites,
+and its partition keeps release 1.0's outline, pins and pin order. Only the cells and wiring inside each
+outline are built again, so you can place the grade where release 1.1 stands without a change to your
+floorplan or package.
+
+The grade is being built and is not yet signed off. Its views, clock insertion and spread, scan chain lengths
+and drop figures come from its own layouts and sign-off runs, and none of them is available yet. The figures
+elsewhere in these notes are those of releases 1.0 and 1.1.
+
+.. list-table:: What your SoC provides
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1
+     - 1200 MHz grade
+   * - ``clk``
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
+   * - ``hclk``
+     - 73.3 MHz (13.635 ns) to 400 MHz
+     - unchanged, 73.3 MHz to 400 MHz
+   * - ``rst_n`` low time
+     - at least nine ``hclk`` periods
+     - unchanged, 22.5 ns at 400 MHz and 122.7 ns at 73.3 MHz, which is 148 ``clk`` cycles
+   * - AHB-Lite time-out of the fabric
+     - no fewer than 40 wait states
+     - no fewer than 38 wait states, so a setting of 40 serves both
+   * - port budgets outside the block
+     - 360, 450 and 1,250 ps
+     - unchanged
+   * - pins, bumps and outline
+     - those of release 1.0
+     - unchanged
+
+The slowest ``hclk`` stays 13.635 ns, although that is 16.4 periods of the faster ``clk`` rather than 15, so
+you keep your fabric clock. The register port's bounds at 1.2 GHz are derived in the specification, section
+1200 MHz speed grade. The held wait of the first access after a core reset is at most 38 wait states at
+400 MHz and 17 (231.8 ns) at 73.3 MHz, and an access while ``rst_n`` stays low still gets ERROR after 8 wait
+states. ``clk`` must come from the same root as the parser, the reconstruction and the memory fabric's AXI4
+port, as for release 1.1. The mean arrival that you balance to comes from the grade's flat timing run.
+
 What the SRAM model leaves open
 -------------------------------
 

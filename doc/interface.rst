@@ -10,6 +10,9 @@ Top-level ports
 The per-stream buses are packed, stream 0 in the low bits (for example ``cmd_x[9:0]`` is stream 0 and
 ``cmd_x[19:10]`` stream 1).
 
+The 1200 MHz grade of release 1.2 has the same ports, widths and pin positions, with ``clk`` at 1.2 GHz. Its
+wait-state bounds at the register port are given in the specification, section 1200 MHz speed grade.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 8 10 60

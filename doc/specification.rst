@@ -13,6 +13,8 @@ HEVC (14-bit range in 16 bits) to the reconstruction, in command order.
 
 The ports, the output order and the registers are specified in the interface document, the compressed
 reference format in the format document, and the integration rules in the integration notes.
+Release 1.2 adds a grade of the block at a core clock of 1.2 GHz, with release 1.1's function on the same
+pins (section 1200 MHz speed grade).
 
 Pipe
 ----
@@ -267,7 +269,8 @@ power-up fills them.
 The figure of 8 samples lies between two counts, derived with every synchronizer resolving one edge late
 where that is worse. Here T\ :sub:`clk` is the ``clk`` period and T\ :sub:`hclk` the ``hclk`` period. The
 derivation holds for 2 T\ :sub:`clk` < T\ :sub:`hclk` <= 15 T\ :sub:`clk`, which contains every allowed pair
-of clocks (``clk`` at 1.1 GHz and ``hclk`` from 400 MHz down to a fifteenth of ``clk``).
+of clocks (``clk`` at 1.1 GHz and ``hclk`` from 400 MHz down to a fifteenth of ``clk``). The 1200 MHz grade
+reaches 16.4 T\ :sub:`clk`, and section 1200 MHz speed grade gives its bounds.
 
 .. list-table:: Down samples after a release that came before the access
    :header-rows: 1
@@ -762,3 +765,218 @@ one register. The read register has no logic before it. In the routed partition 
 registers lie between the banks, about 30 to 50 um of wire from the macro pins, and the partition meets
 setup at SS with +36.0 ps (run P5). Paths through the macros rest on the typical-only macro model, so their
 figures are estimates.
+
+1200 MHz speed grade
+--------------------
+
+Release 1.2 adds a faster grade of the block. Both levels close with ``clk`` at 1.2 GHz at SS, 0.63 V, 100 C
+with on-chip variation, and hold is met at FF. The grade has the function of release 1.1, because its
+synthesis reads release 1.0's RTL with the ECO's patch applied. Its levels are ``mc_pipe_1200`` and
+``bevel_mc_1200``, and the clock, mode and port names are those of release 1.0. The partition and the top keep
+release 1.0's outlines, pin positions and pin orders, and the top keeps its bump sites, so the grade replaces
+release 1.1 without a change outside the block. Only the cells and wiring inside each outline are built again.
+Releases 1.0 and 1.1 stay as they are.
+
+The outlines of the grade are fixed numbers, 139.536 x 127.440 um for the partition and 620.352 x 312.120 um
+for the die. They are not derived from the synthesized area as in section Floorplan, because the partition
+keeps its width of 139.536 um only while that area stays within -0.21% and +0.18% of release 1.0's. One
+column of 0.432 um more would move the centre line, ``clk`` and every partition pin. Standard cells must fill
+the partition's free core to 53% +- 3%.
+
+Every target except the period is that of release 1.0. That includes the uncertainties, ``hclk`` at 400 MHz,
+scan shift at 100 MHz, the port budgets outside the block, the insertion and spread limits, the SLVT share,
+the drop shares, the routing layers, and the hit latency of at most 23 cycles at one sample per lane per cycle.
+The sections below derive again what depends on the period.
+
+Period
+~~~~~~
+
+The ``clk`` period of the grade is 833 ps. It is set in one place, ``constraints/clock_1200.sdc``, which the
+functional constraints of both levels (``constraints/mc_pipe_1200/func.sdc`` and
+``constraints/bevel_mc_1200/func.sdc``) and the top's shift constraints read. Every budget below that depends
+on the period is computed from that value in the constraints. In the ``shift`` mode both clocks keep their
+10 ns, and ``hclk`` keeps 2.5 ns in ``func``.
+
+Budgets between the levels at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps 550 ps of each path between its own registers and a partition pin register, in both directions
+and for the readies too, because its long wires do not shorten with the period. Its worst wires take 508 ps
+from the west band and 502 ps from the centre of the spine, offset and derate included, as measured on
+release 1.0's global routes. The partition keeps the rest of the period less the setup uncertainty,
+833 - 25 - 550 = 258 ps, where it kept 909 - 25 - 550 = 334 ps. The partition's port constraints and the
+top's partition budgets both compute this share from the clock period.
+
+Each partition pin is registered beside the pin, so the partition needs only the wire and buffer between
+them. Its worst expected paths, with SS LVT cells before the 5% derate and 40 ps of clock offset from the
+mean arrival, are these:
+
+.. list-table:: Partition pin paths against 258 ps
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Path
+     - Delay
+     - Total (ps)
+     - Margin (ps)
+   * - input
+     - port buffer 20, wire of up to 60 um 30, write enable or hold multiplexer 60 and setup 23 make 133 ps,
+       140 ps derated, and the offset is added
+     - 180
+     - 78
+   * - output
+     - clock to QN 49, wire of up to 60 um 30 and port buffer 20 make 99 ps, 104 ps derated, and the offset
+       is added
+     - 144
+     - 114
+
+A path with logic between a pin and its register (``cmd_valid`` into the command queue's count) takes more
+than the 133 ps above, and its margin is read in the layout's reports. The hold budgets do not depend on the
+period, so they stay at 0 ps on the inputs and -50 ps on the outputs. The top's reset tree gets 350 ps to
+the partition's ``rst_n`` pins, 50 ps more than in release 1.0, which leaves 833 - 25 - 350 = 458 ps inside
+the partition. At the grade's first global route the tree to the outer columns missed 300 ps by up to 25 ps,
+while the partition's own reset paths kept 92 ps (run record The 1200 MHz grade).
+
+SRAM read path at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each read still carries the macro's 218 ps access, 240 ps with the 10% derate, and the wire from two macros
+into one read register with no logic before it. The derated access alone is 29% of the 833 ps period, where
+it was 26% of 909 ps. In release 1.0's routed partition (the layout of runs P6 and P7, which are equal), the
+worst read path meets 909 ps with +569.6 ps at SS, so the path and the setup uncertainty take 339 ps. On the
+same layout that path keeps about 833 - 339 = +494 ps. Both figures rest on the typical-only macro model and
+are estimates.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The share outside the block stays as specified in ps, so the block's own share of each ``clk`` port path
+shrinks by 76 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Block's share at 909 ps
+     - Block's share at 833 ps
+   * - ``cmd_*``, ``pred_*``
+     - ``clk``
+     - 360 ps
+     - 909 - 25 - 360 = 524 ps
+     - 833 - 25 - 360 = 448 ps
+   * - ``axi_*``
+     - ``clk``
+     - 450 ps
+     - 909 - 25 - 450 = 434 ps
+     - 833 - 25 - 450 = 358 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 1,250 ps
+     - 2,500 - 25 - 1,250 = 1,225 ps
+     - 1,225 ps, unchanged
+
+In the functional mode a scan port keeps a quarter of its chain's clock period outside the block, rounded up
+to a whole ps. That is ceil(833 / 4) = 209 ps on the ``clk`` chains (``scan_in`` and ``scan_out`` bits 0 to
+35, and ``scan_en`` and ``test_mode`` against ``clk``) and on the partition's scan ports, and
+ceil(2,500 / 4) = 625 ps on the ``hclk`` chain (bit 36, and the scan controls against ``hclk``). In the
+``shift`` mode every port keeps 2,500 ps of the 10 ns period, as in release 1.0.
+
+Reset and crossing exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each raw reset is bounded by one period of its own clock in each mode, and the paths between the two clocks
+by one core period in both modes. Hold and removal checks on the raw resets and between the clocks are
+dropped, for the reasons given in the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - ``func``
+     - ``shift``
+   * - from ``rst_n``
+     - 833 ps
+     - 10 ns
+   * - from ``hresetn``
+     - 2,500 ps
+     - 10 ns
+   * - between ``clk`` and ``hclk``, both directions
+     - 833 ps
+     - 833 ps
+
+An assertion of ``rst_n`` reaches the handshake gates at once through its synchronizer. Its path to
+``cmd_ready`` and ``pred_valid`` on the west edge therefore has 833 - 25 - 360 = 448 ps and crosses most of
+the die, and its path to ``axi_arvalid`` and ``axi_rready`` on the north edge has 833 - 25 - 450 = 358 ps
+over a shorter distance. Both are read in the report of the first placement. The path from ``hresetn`` to
+``ahb_hreadyout`` has 2,500 - 25 - 1,250 = 1,225 ps. A bound of one core period on ``hresetn`` would leave
+it 833 - 25 - 1,250 = -442 ps before any cell.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The drop limits stay 1.0% inside the partition and 2.0% at the top (7 mV and 14 mV at the typical corner's
+0.7 V). The analysis runs with the activity at the grade's clock, so the dynamic power of the cells rises with
+it, and each macro still counts 3.5 mW on top of its Liberty power. The grade's drop figures are those of its
+sign-off runs, recorded in the README, section Targets and results. Until those runs are made, the grade has
+no measured drop.
+
+Register crossing at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slowest allowed ``hclk`` of the grade stays 13.635 ns (73.3 MHz), as in release 1.1, so a SoC that runs
+release 1.1 keeps its fabric clock. A fifteenth of ``clk`` would be 80 MHz at 1.2 GHz. The fastest ``hclk``
+stays 400 MHz. Against 833 ps the range is 3.0 to 16.4 core periods, where release 1.1 spans 2.75 to 15. The
+bounds of section Register access after a core reset are counts of ``clk`` and ``hclk`` cycles, so the same
+formulas give the grade's bounds with T\ :sub:`clk` = 0.833 ns. Each bound is largest at one end of the
+range: a count of ``hclk`` cycles at 400 MHz, and a time or a count of ``clk`` cycles at 73.3 MHz. The two
+tables of down samples there give at most 4 samples after an earlier release and at most 7 for a short pulse,
+so a reset seen for 8 samples is still told apart from both.
+
+The quiet time follows from the closed run of section Clocks and resets. The clear stays closed for
+2 T\ :sub:`hclk`, which the core can sample on ceil(2 T\ :sub:`hclk` / T\ :sub:`clk`) edges. One more cycle
+for late resolution and one for the end of the count give a smallest safe quiet time of
+ceil(2 T\ :sub:`hclk` / T\ :sub:`clk`) + 2 cycles, which is the 32 of release 1.1 at a fifteenth of ``clk``.
+The design's 64 cycles hold for ``hclk`` periods up to 31 T\ :sub:`clk`, 25.8 ns at 833 ps.
+
+.. list-table:: Bounds of the register port at 1.2 GHz (T\ :sub:`clk` = 0.833 ns)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Bound
+     - ``hclk`` 400 MHz (T\ :sub:`hclk` = 2.5 ns)
+     - ``hclk`` 73.3 MHz (T\ :sub:`hclk` = 13.635 ns)
+   * - ``hclk`` period in core periods
+     - 2.5 / 0.833 = 3.0
+     - 13.635 / 0.833 = 16.4
+   * - down samples after an earlier release, floor(4 T\ :sub:`clk` / T\ :sub:`hclk`) + 3
+     - floor(3.332 / 2.5) + 3 = 4
+     - floor(3.332 / 13.635) + 3 = 3
+   * - down samples of a short pulse, floor(4 T\ :sub:`clk` / T\ :sub:`hclk`) + 6
+     - 1 + 6 = 7
+     - 0 + 6 = 6
+   * - minimum ``rst_n`` low time, L\ :sub:`min` = 9 T\ :sub:`hclk` - T\ :sub:`clk`
+     - 22.5 - 0.833 = 21.667 ns
+     - 122.715 - 0.833 = 121.882 ns (147 ``clk`` cycles)
+   * - required ``rst_n`` low time, nine ``hclk`` periods
+     - 22.5 ns
+     - 122.715 ns (148 ``clk`` cycles)
+   * - shorter pulses that always give ERROR, below L\ :sub:`err` = 6 T\ :sub:`hclk` - 4 T\ :sub:`clk`
+     - 15.0 - 3.332 = 11.668 ns
+     - 81.81 - 3.332 = 78.478 ns
+   * - smallest safe quiet time, ceil(2 T\ :sub:`hclk` / T\ :sub:`clk`) + 2, against the design's 64
+     - ceil(6.002) + 2 = 9 cycles
+     - ceil(32.737) + 2 = 35 cycles
+   * - ERROR wait while ``rst_n`` stays low, 8 wait states
+     - 8 x 2.5 = 20.0 ns
+     - 8 x 13.635 = 109.1 ns
+   * - largest held wait, 13 + floor(76 T\ :sub:`clk` / T\ :sub:`hclk`), with 76 T\ :sub:`clk` = 63.308 ns
+     - 13 + floor(25.32) = 38 wait states, 95.0 ns
+     - 13 + floor(4.64) = 17 wait states, 231.8 ns
+
+Counts of ``clk`` cycles are rounded up. The required low time is nine ``hclk`` periods at both grades, so a
+SoC's reset timing for release 1.1 serves the grade. The held wait is two wait states shorter than release
+1.1's 40 at 400 MHz, so a fabric that allows 40 also serves the grade. At the slowest ``hclk`` it is 13.6 ns
+shorter than release 1.1's 245.4 ns. An access that starts less than 4 T\ :sub:`hclk` + T\ :sub:`clk` after
+``rst_n`` falls (10.8 ns and 55.4 ns) can still see ``core_up`` high, as in release 1.1.

@@ -63,3 +63,13 @@ grade-top-%: $(ECO_SOURCES_DONE) $(GRADE_PIPE_REFERENCE) $(GRADE_TOP_REFERENCE)
 
 grade-top-synth: $(ECO_SOURCES_DONE) $(GRADE_PIPE_REFERENCE)
 	$(MAKE) $(GRADE_SETTINGS) top-synth
+
+# Hand-off of the grade
+# Release 1.0's hand-off runs in the grade's make, into a folder of its own beside the others.
+GRADE_HANDOFF_BUILD = build/handoff/grade_1200
+
+handoff-grade:
+	rm -f $(GRADE_HANDOFF_BUILD)/mc_pipe/manifest.txt $(GRADE_HANDOFF_BUILD)/bevel_mc/manifest.txt
+	$(MAKE) $(GRADE_SETTINGS) HANDOFF_BUILD=$(GRADE_HANDOFF_BUILD) HANDOFF_GRADE=1200 -k -j $(HANDOFF_SESSIONS) \
+	    handoff-pipe-files handoff-top-files
+.PHONY: handoff-grade

@@ -115,14 +115,41 @@ check-floorplan-1200: $(GRADE_FLOORPLAN_PIPE_DEF) $(GRADE_FLOORPLAN_TOP_DEF) $(G
 	tests/check_floorplan_cases.sh pipe $(GRADE_FLOORPLAN_PIPE_DEF) $(GRADE_CHECKS_BUILD)/floorplan_cases \
 	    "$(GRADE_FLOORPLAN_CASES)" $(GRADE_FLOORPLAN_PIPE)
 
+# Release 1.2: the grade's layouts, its partition's run beside the top's hold ECO, and then the top's run alone
+# The layouts of the grade hold little memory and run beside the own checks of releases 1.0 and 1.1. The top's
+# run holds about 20 GB, so it runs after those checks and alone. GRADE_SIGNOFF_RECORD=--record writes the grade's
+# figures to runs/signoff.csv.
+GRADE_SIGNOFF_RECORD = $(SIGNOFF_RECORD)
+
+signoff-grade-layout:
+	$(MAKE) grade-pipe-gds grade-pipe-views
+	$(MAKE) grade-top-final
+
+signoff-grade-pipe-run:
+	signoff run signoff/mc_pipe_1200.toml -j $(PIPE_SIGNOFF_JOBS) $(GRADE_SIGNOFF_RECORD)
+
+signoff-grade-top-eco:
+	$(MAKE) grade-top-eco
+
+signoff-grade-top-run:
+	signoff run signoff/bevel_mc_1200.toml -j $(TOP_SIGNOFF_JOBS) $(GRADE_SIGNOFF_RECORD)
+
+signoff-release-checks:
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-checks || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-eco-checks || status=1; \
+	exit $$status
+
 signoff:
 	$(MAKE) pipe-gds pipe-views
 	$(MAKE) -j 2 signoff-pipe-run signoff-eco-layout
 	$(MAKE) -j 2 signoff-top-pair-run signoff-eco-pair-run
 	status=0; \
-	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-checks || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-eco-checks || status=1; \
+	$(MAKE) -k -j 2 signoff-release-checks signoff-grade-layout || status=1; \
+	$(MAKE) -j 2 signoff-grade-pipe-run signoff-grade-top-eco && $(MAKE) signoff-grade-top-run || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-grade-checks || status=1; \
 	exit $$status
 .PHONY: signoff signoff-pipe signoff-pipe-run signoff-top signoff-top-layout signoff-checks signoff-eco-layout \
 	signoff-eco signoff-top-pair-run signoff-eco-pair-run signoff-eco-checks check-floorplan-eco \
-	signoff-grade-checks check-floorplan-1200
+	signoff-grade-checks check-floorplan-1200 signoff-grade-layout signoff-grade-pipe-run signoff-grade-top-eco \
+	signoff-grade-top-run signoff-release-checks

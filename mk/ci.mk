@@ -12,9 +12,11 @@ CI_ECO_CHECKS := lock,design,bench
 # lane of their own with the most.
 CI_TOP_LANE := top-function
 CI_CHECK_LANE := pipe-function handshake-bench handshake-bench-fault handshake-bench-short reset-proof model-tests \
-	eco-function handshake-bench-eco handshake-bench-short-eco port-bench-eco top-early
+	eco-function handshake-bench-eco handshake-bench-short-eco port-bench-eco top-early grade-design \
+	handshake-bench-1200 port-bench-1200
 CI_FLOW_LANE := pipe-global pipe-equivalence pipe-place pipe-views top-synth pipe-early top-equivalence \
-	check-floorplan-pipe pipe-flow-faults
+	check-floorplan-pipe pipe-flow-faults grade-pipe-global grade-pipe-equivalence grade-pipe-place grade-pipe-views \
+	grade-top-synth grade-pipe-early grade-top-early
 CI_STEPS := $(CI_CHECK_LANE) $(CI_TOP_LANE) $(CI_FLOW_LANE)
 CI_TOP_THREADS := 8
 CI_CHECK_THREADS := 3
@@ -31,6 +33,8 @@ CI_CHECK_MAKE = $(ci_make) STAMPS=$(CI_OUT)/stamps CHECKS_THREADS=$(CI_CHECK_THR
 
 # Views of the partition from its detailed placement, since CI builds no clock tree
 CI_VIEWS = PIPE_VIEW_DB=$(PIPE_PLACED) PIPE_VIEW_CLOCK_TREE=0 PIPE_VIEW_PARASITICS=placement
+CI_GRADE_VIEWS = PIPE_VIEW_DB=$(GRADE_PIPE_BUILD)/7_place.odb PIPE_VIEW_CLOCK_TREE=0 PIPE_VIEW_PARASITICS=placement
+CI_GRADE_MAKE = $(CI_FLOW_MAKE) GRADE_THREADS=$(CI_FLOW_THREADS)
 
 # Run every step, then count them
 # A step that failed, or did not run because a step that it needs failed, fails CI.
@@ -154,6 +158,53 @@ ci-check-floorplan-pipe:
 
 ci-pipe-flow-faults:
 	$(call ci_step,pipe-flow-faults,flow refusals on bad inputs,pipe-place,$(CI_FLOW_MAKE) pipe-flow-faults)
+
+# Release 1.2: the grade's configurations, the crossing and port benches at its clocks, its partition through
+# placement with the checks of its stages, its netlist against the RTL, and early sign-off of both levels
+GRADE_CONFIGS = signoff/mc_pipe_1200.toml signoff/bevel_mc_1200.toml
+
+ci-grade-design:
+	$(call ci_step,grade-design,configurations and design checks of the 1200 MHz grade,eco-function,\
+	    for config in $(GRADE_CONFIGS); do \
+	        signoff run $$config -j $(CI_CHECK_THREADS) --only lock$(comma)design \
+	            --out $(CI_OUT)/$$(basename $$config .toml)_design || exit 1; done)
+
+ci-handshake-bench-1200:
+	$(call ci_step,handshake-bench-1200,register crossing of the 1200 MHz grade under resets,eco-function,\
+	    $(CI_CHECK_MAKE) handshake-bench-1200)
+
+ci-port-bench-1200:
+	$(call ci_step,port-bench-1200,register port of the 1200 MHz grade under core resets,eco-function,\
+	    $(CI_CHECK_MAKE) port-bench-1200)
+
+ci-grade-pipe-global:
+	$(call ci_step,grade-pipe-global,partition of the grade through global placement,pipe-global,$(CI_GRADE_MAKE) grade-pipe-global)
+
+ci-grade-pipe-equivalence:
+	$(call ci_step,grade-pipe-equivalence,equivalence of the grade's placed partition netlist with the RTL,grade-pipe-global,\
+	    $(CI_GRADE_MAKE) grade-pipe-equivalence-6_global)
+
+ci-grade-pipe-place:
+	$(call ci_step,grade-pipe-place,partition of the grade through detailed placement,grade-pipe-global,\
+	    $(CI_GRADE_MAKE) grade-pipe-place)
+
+ci-grade-pipe-views:
+	$(call ci_step,grade-pipe-views,views of the grade's placed partition,grade-pipe-place,\
+	    $(CI_GRADE_MAKE) grade-pipe-views $(CI_GRADE_VIEWS))
+
+ci-grade-top-synth:
+	$(call ci_step,grade-top-synth,top synthesis of the grade against views of its placed partition,grade-pipe-views,\
+	    $(CI_GRADE_MAKE) grade-top-synth $(CI_GRADE_VIEWS))
+
+ci-grade-pipe-early:
+	$(call ci_step,grade-pipe-early,early sign-off of the grade's placed partition,grade-pipe-place,\
+	    signoff run signoff/mc_pipe_1200.toml -j $(CI_FLOW_THREADS) --early $(GRADE_PIPE_BUILD)/7_place.def \
+	        --out $(CI_OUT)/mc_pipe_1200_early)
+
+ci-grade-top-early:
+	$(call ci_step,grade-top-early,early sign-off of the grade's synthesized top,grade-top-synth,\
+	    signoff run signoff/bevel_mc_1200.toml -j $(CI_FLOW_THREADS) --early $(GRADE_TOP_BUILD)/synth.v \
+	        --out $(CI_OUT)/bevel_mc_1200_early)
 
 ci-steps: $(addprefix ci-,$(CI_STEPS))
 .PHONY: ci-steps $(addprefix ci-,$(CI_STEPS))

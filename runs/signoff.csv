@@ -45,3 +45,15 @@ mc_pipe,setup_slack_ns,0.035957
 mc_pipe,synth_cells,40009
 mc_pipe,timed_endpoints,48282
 mc_pipe,wire_length_um,300808
+mc_pipe_1200,cell_area_um2,8336
+mc_pipe_1200,core_area_um2,17481.1
+mc_pipe_1200,die_area_um2,17782.5
+mc_pipe_1200,excepted_endpoints,5
+mc_pipe_1200,exceptions,3
+mc_pipe_1200,hold_slack_ns,0.006579
+mc_pipe_1200,period_ns,0.833
+mc_pipe_1200,power_mw,46.6061
+mc_pipe_1200,setup_slack_ns,0.013344
+mc_pipe_1200,synth_cells,39770
+mc_pipe_1200,timed_endpoints,48282
+mc_pipe_1200,wire_length_um,303791

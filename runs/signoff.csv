@@ -15,6 +15,24 @@ bevel_mc,setup_slack_ns,0.036634
 bevel_mc,synth_cells,30757
 bevel_mc,timed_endpoints,36796
 bevel_mc,wire_length_um,795109
+bevel_mc_1200,bench_held_wait_max_hclk_13635ps,14
+bevel_mc_1200,bench_held_wait_max_hclk_2500ps,32
+bevel_mc_1200,bench_hit_lane_pct,100
+bevel_mc_1200,bench_hit_latency_alignment_max,21
+bevel_mc_1200,bench_hit_latency_cycles,21
+bevel_mc_1200,cell_area_um2,7099.45
+bevel_mc_1200,core_area_um2,191682
+bevel_mc_1200,die_area_um2,193624
+bevel_mc_1200,excepted_endpoints,28592
+bevel_mc_1200,exceptions,18
+bevel_mc_1200,hold_slack_ns,0.010063
+bevel_mc_1200,max_delays_ns,13.333
+bevel_mc_1200,period_ns,0.833
+bevel_mc_1200,power_mw,24.7332
+bevel_mc_1200,setup_slack_ns,0.01751
+bevel_mc_1200,synth_cells,31327
+bevel_mc_1200,timed_endpoints,36876
+bevel_mc_1200,wire_length_um,812231
 bevel_mc_eco,bench_held_wait_max_nominal,34
 bevel_mc_eco,bench_held_wait_max_slowest,14
 bevel_mc_eco,bench_hit_lane_pct,100

@@ -3,9 +3,11 @@ include = "signoff/bevel_mc_1200.limits.toml"
 design = "designs/bevel_mc_1200.json"
 
 # Views of the hardened partition; -D pipe_views=FOLDER points at another build of them
+# The partition's own run is the grade's, whose folder is not the macro's name, so the macro names its report.
 [vars]
 pipe_views = "build/mc_pipe_1200/views"
 pipe_gds = "build/mc_pipe_1200/final.gds"
+pipe_report = "build/signoff/mc_pipe_1200/report.json"
 
 [files]
 synth = "build/bevel_mc_1200/synth.v"
@@ -21,6 +23,7 @@ name = "mc_pipe"
 lef = "$pipe_views/mc_pipe.lef"
 gds = "$pipe_gds"
 lib = { slow = "$pipe_views/mc_pipe_SS.lib", typical = "$pipe_views/mc_pipe_TT.lib", fast = "$pipe_views/mc_pipe_FF.lib" }
+report = "$pipe_report"
 
 [[mode]]
 name = "func"

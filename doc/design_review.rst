@@ -352,7 +352,8 @@ Release 1.2 review
 The plan of release 1.2, the 1200 MHz speed grade, was reviewed in the same way, against the requirements, the
 plan of the grade and the released documents, constraints, scripts and run records. The cases were worked
 through the budgets, limits and mode changes at 833 ps. Four faults were shown, numbered as in that review.
-None of the tests and runs that cover them has been run yet, so each is marked as to be run.
+The tests below ran on the grade's development build (run record The 1200 MHz grade). The release run of the
+grade, one ``make signoff`` from a clean checkout, has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +373,10 @@ None of the tests and runs that cover them has been run yet, so each is marked a
      - high
      - The outlines of the grade are fixed at 139.536 x 127.440 um and 620.352 x 312.120 um, the pins are
        placed from release 1.0's pin placement, and the partition's utilization must lie within 53% +- 3%.
-     - To be run: ``make check-floorplan-1200``, which compares the outlines, pin positions and pin orders
-       with release 1.0's and checks the utilization.
+     - ``make check-floorplan-1200``, which compares the outlines, pin positions and pin orders with release
+       1.0's and checks the utilization: passed on both levels of the development build (51.5%), and failed
+       on its four bad inputs (a pin one track over, two pins swapped, a wider outline, a utilization over
+       the band).
    * - 19
      - Both raw resets bounded by one core period, as the plan first said. ``hresetn`` reaches
        ``ahb_hreadyout``, whose output budget is 1,250 ps, so its path would have 833 - 25 - 1,250 = -442 ps
@@ -383,8 +386,10 @@ None of the tests and runs that cover them has been run yet, so each is marked a
        2,500 ps, both 10 ns in ``shift``), and only the bound between the clocks follows ``clk``. The path
        from ``rst_n`` to the handshake outputs of the west edge, about 600 um long with 448 ps, is read at
        the first placement.
-     - To be run: the sign-off ``slack`` and ``sdc`` checks on ``bevel_mc_1200`` in both modes, and the
-       report of the ``rst_n`` paths at the grade's first placement, to be recorded in the run records.
+     - The sign-off ``slack`` and ``sdc`` checks on ``bevel_mc_1200`` in both modes: passed in run TG2
+       (``hresetn`` to the AHB-Lite outputs with more than 1 ns to spare, ``rst_n`` to ``pred_last[4]``
+       +83.3 ps). The ``rst_n`` paths were read at each placement (the run record): -58.8 ps and -105.1 ps
+       on placement estimates, +7.1 ps at TG1's global route.
    * - 20
      - The grade's sign-off beside release 1.0's. A third top sign-off run of about 20 GB, or a second flat
        timing run of about 15 GB, does not fit in the machine's 47 GB. A whole sign-off run of release
@@ -392,8 +397,8 @@ None of the tests and runs that cover them has been run yet, so each is marked a
      - medium
      - The grade is built and signed off after release 1.1 within the same call, which then takes about
        4.7 hours plus the grade's repair, so the release run is started on an otherwise idle machine.
-     - To be run: the release run of release 1.2, one ``make signoff`` from a clean checkout, with its time
-       recorded.
+     - Not run yet: the release run of release 1.2, one ``make signoff`` from a clean checkout, with its
+       time recorded. ``make signoff`` runs the grade after release 1.1 and the top's run alone.
    * - 21
      - The slowest ``hclk`` given as a fifteenth of ``clk``. At 1.2 GHz that is 80 MHz instead of 73.3 MHz,
        so a SoC that runs release 1.1 at 75 MHz would have to change its fabric clock. The crossing does not
@@ -402,11 +407,16 @@ None of the tests and runs that cover them has been run yet, so each is marked a
      - medium
      - The grade's slowest ``hclk`` stays 13.635 ns, and its bounds are derived for up to 16.4 core periods
        in the specification, section 1200 MHz speed grade.
-     - To be run: ``make handshake-bench-1200`` and ``make port-bench-1200``, the crossing and register
-       port testbenches on the grade's sources at 833 ps with ``hclk`` at 2.5 ns and 13.635 ns.
+     - ``make handshake-bench-1200`` and ``make port-bench-1200``, the crossing and register port
+       testbenches on the grade's sources at 833 ps with ``hclk`` at 2.5 ns and 13.635 ns: both passed 200
+       seeds (held wait at most 32 of 38 and 14 of 17, ERROR wait 8), and their bad inputs failed. What
+       they cannot show at these clocks is listed in ``tb/pending``.
 
 The review also found that the following hold at 833 ps: the boundary split (258 ps in the partition against
 input paths of about 180 ps and output paths of about 144 ps), the SRAM read path, insertion and spread
 (which do not depend on the period), the partition's ``rst_n`` budget, the hit latency in cycles, scan shift
 at 10 ns, and the crossing with ``hclk`` at 400 MHz (held wait 38, ERROR after 8). The drop was estimated
-within its shares at both levels, and the grade's sign-off runs measure it.
+within its shares at both levels, and the grade's sign-off runs measure it. The layout showed the reset's split not to hold on
+the top's side: at the first global route the top's reset tree to the outer columns missed its 300 ps by up
+to 25 ps, so the grade gives the top 350 ps and the partition, whose own reset paths kept 92 ps, the rest
+(run record The 1200 MHz grade).

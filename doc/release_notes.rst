@@ -7,8 +7,10 @@ Release 1.2
 Release 1.2 adds a 1200 MHz speed grade of the block, ``mc_pipe_1200`` and ``bevel_mc_1200``, with the
 function of release 1.1 and ``clk`` at 1.2 GHz. It is pin-compatible with release 1.1, because the outlines,
 pin positions, pin orders and bump sites are those of release 1.0. ``hclk`` keeps its range of 73.3 to
-400 MHz, and the first register access after a core reset waits at most 38 wait states at 400 MHz. The grade
-is in progress and is not yet signed off.
+400 MHz, and the first register access after a core reset waits at most 38 wait states at 400 MHz. At
+13.635 ns the minimum ``rst_n`` low time is 121.9 ns and the held wait at most 17 wait states. No RTL changes:
+the grade is release 1.1's RTL laid out again for 833 ps. Its development runs pass sign-off; the release is
+signed off once its release run, one ``make signoff`` from a clean checkout, is recorded.
 
 Release 1.1
 -----------

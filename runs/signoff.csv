@@ -28,7 +28,7 @@ bevel_mc_1200,exceptions,18
 bevel_mc_1200,hold_slack_ns,0.010063
 bevel_mc_1200,max_delays_ns,13.333
 bevel_mc_1200,period_ns,0.833
-bevel_mc_1200,power_mw,24.7332
+bevel_mc_1200,power_mw,397.582
 bevel_mc_1200,setup_slack_ns,0.01751
 bevel_mc_1200,synth_cells,31327
 bevel_mc_1200,timed_endpoints,36876

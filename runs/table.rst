@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level at 909 ps. Slack is at SS for setup and at FF for hold, with 5% OCV, 10%
+Each row is one run of a level at 909 ps, or at 833 ps for the rows of the 1200 MHz grade (PG and TG). Slack is at SS for setup and at FF for hold, with 5% OCV, 10%
 on the macros and the locked uncertainty. Figures on paths through the macros rest on their typical-only
 timing model and are estimates. A dash means that the stage did not produce the figure.
 
@@ -345,3 +345,47 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - 47,633
      - 193,624 (die)
      - release 1.1
+   * - PG1
+     - ``mc_pipe_1200``
+     - detailed route; sign-off stopped in ``drc`` after every check before it passed
+     - +25.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 39,669 synthesized
+     - 17,782 (die)
+     - the 1200 MHz grade
+   * - TG1
+     - ``bevel_mc_1200``
+     - global route on PG1's views
+     - -25.4
+     - -118.6
+     - +8.0
+     - 3
+     - -
+     - 31,405 synthesized
+     - -
+     - the 1200 MHz grade
+   * - PG2
+     - ``mc_pipe_1200``
+     - reset budget 350 ps; whole sign-off SIGNOFF PASS, figures recorded
+     - +13.3 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 45,265
+     - 17,782 (die)
+     - the 1200 MHz grade
+   * - TG2
+     - ``bevel_mc_1200``
+     - on PG2's views: route, hold ECO of 162 buffers, whole sign-off SIGNOFF PASS, figures recorded
+     - +17.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 7
+     - 0
+     - 49,227
+     - 193,624 (die)
+     - the 1200 MHz grade

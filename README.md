@@ -6,7 +6,8 @@ window in a two-dimensional reference cache of four 256x64 SRAM macros, fetch an
 blocks, and run the HEVC 8-tap luma and 4-tap chroma interpolation filters at four samples a cycle. The
 top level (`bevel_mc`) holds the stream register slices, the AXI4 read master shared by the pipes and the
 AHB-Lite register port. The design targets ASAP7 at 1.1 GHz. The pipe is hardened once as a partition and
-placed eight times.
+placed eight times. Release 1.2 adds a 1200 MHz grade of both levels (`mc_pipe_1200`, `bevel_mc_1200`),
+pin-compatible with release 1.1.
 
 ![Routed top level: eight partitions in two rows, the west band of stream slices and the spine](doc/images/bevel_mc.png)
 
@@ -16,36 +17,41 @@ partitions, no wires) and scaled down; `doc/images/mc_pipe.png` shows the routed
 
 ## Targets and results
 
-Every figure comes from one call of `make signoff` from a fresh clone at commit 58e4386 with an empty
-`build/` (`runs/15_release_1_1.rst`), which built release 1.0 and its ECO, release 1.1: the partition's
+The columns of releases 1.0 and 1.1 come from one call of `make signoff` from a fresh clone at commit
+58e4386 with an empty `build/` (`runs/15_release_1_1.rst`), which built release 1.0 and its ECO, release 1.1: the partition's
 whole sign-off run P7, release 1.0's top run T18, release 1.1's top run E2, the flat timing runs on their
 netlists and parasitics, and the project's own checks. Release 1.0's layouts of that run equal those of the
 release run at f01aaf3 (P5, T12) and of the run at 8668e93 (P6, T17) byte for byte. Paths through the SRAM
-macros and power figures rest on the macro's typical-only model and are estimates.
+macros and power figures rest on the macro's typical-only model and are estimates. The two columns of the 1200 MHz grade
+come from its development runs PG2 and TG2 and the own checks on that build (`runs/16_grade_1200.rst`), not
+from a release run, which is still to be made.
 
-| Target | Limit | Partition `mc_pipe` (P7) | Top `bevel_mc`, release 1.0 (T18) | Top, release 1.1 (E2) | Source |
-|---|---|---|---|---|---|
-| Core clock at SS with OCV, setup | 909 ps, slack >= 0 | +36.0 ps | +36.6 ps; flat +36.6 ps (top), +38.6 ps (partitions), +136.1 ps (across) | +36.6 ps; flat +36.6 / +38.6 / +136.1 ps | sign-off; flat timing |
-| Hold at FF | slack >= 0 | +4.8 ps | +10.1 ps; flat +10.1 / +4.8 / +30.6 ps | +10.1 ps; flat +10.1 / +4.8 / +30.4 ps | sign-off; flat timing |
-| Hit latency | at most 23 cycles | 19 at the partition port | 21, and 21 at each of the 16 alignments | 21, and 21 at each alignment | `workload`, `alignments` runs |
-| Samples per lane and cycle on hits | at least 100% | 100% | 100% | 100% | `workload` run |
-| Clock insertion, port to every flop and macro | at most 600 ps | 185 ps mean inside the partition | flat at SS: 343 to 441 ps with derates, 361 to 420 ps without | flat at SS: 343.5 to 441.5 ps with derates, 361.5 to 420.5 ps without | sign-off; flat timing |
-| Clock skew | at most 100 ps | 14.3 ps | flat spread at SS 98.0 ps with derates (58.9 without), 78.0 and 72.0 ps at TT and FF; 24.2 ps among the top's own registers | flat spread at SS 98.0 ps with derates (58.9 without), 78.1 and 72.0 ps at TT and FF; 24.3 ps among the top's own registers | sign-off; flat timing |
-| SLVT share | at most 35% | 9.3% | 29.1% of the top's own cells, 11.6% of the whole design | 29.1% of the top's own cells, 11.6% of the whole design | own check |
-| Partition utilization | 53% | 51.5% of the core less macros (placed) | | | own check |
-| Channels between partitions | at most 10 um | | 9.94 um | 9.94 um | own check |
-| Outline | goals 17,800 um2 (partition), 194,300 um2 (top), about 2:1 | 139.5 x 127.4 um, 17,782 um2 | 620.4 x 312.1 um, 193,624 um2, 1.99:1 | the same, held by `frozen` | sign-off `goals`, `frozen` |
-| Static IR drop | 1.0% (partition), 2.0% (top) | 0.19% (1.3 mV) | 0.89% (6.2 mV) | 0.89% (6.2 mV) | sign-off |
-| Routing layers | M1 to M6 (partition), M7 (top) | M2 to M6 | M2 to M7 | M2 to M7 | sign-off |
-| Cells | 52,000 (partition), 24,000 (top), synthesis at most 1.5 times | 40,009 synthesized, 45,717 placed | 30,757 synthesized, 47,537 placed | 31,114 synthesized, 47,633 placed | sign-off |
-| ECO size | goals of release 1.1 | | | 270 cells added (at most 290), 174 removed (at most 185), 710 nets rerouted (at most 760) | sign-off `frozen`, `goals` |
-| Register port: held wait, ERROR wait | at most 13 + floor(76 T<sub>clk</sub>/T<sub>hclk</sub>): 40 and 18 wait states at `hclk` 2.5 and 13.635 ns; ERROR after 8 | | | largest seen 34 and 14; ERROR after 8 in every asserted case | `reset_access` runs, `port-bench-eco` |
-| Power, workload run (estimate) | | 44.0 mW, of it 26.5 mW the macros | 374.4 mW, of it 351.9 mW the macros | 374.4 mW, of it 351.9 mW the macros | sign-off |
-| Coverage, lines / branches | | 99.4% / 99.3% | 99.5% / 99.2% | 99.5% / 99.2% | sign-off |
-| Mutants killed, all / control | | 100% / 95% | 93.3% / 85.0% | 93.3% / 85.0% | sign-off |
-| Withdrawn 256x128 shape | absent | absent; an instance stops the build | absent | absent | flow bad-input cases |
+| Target | Limit | Partition `mc_pipe` (P7) | Top `bevel_mc`, release 1.0 (T18) | Top, release 1.1 (E2) | Partition `mc_pipe_1200`, 1200 MHz grade (PG2, development) | Top `bevel_mc_1200`, 1200 MHz grade (TG2, development) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS with OCV, setup | 909 ps (833 ps for the grade), slack >= 0 | +36.0 ps | +36.6 ps; flat +36.6 ps (top), +38.6 ps (partitions), +136.1 ps (across) | +36.6 ps; flat +36.6 / +38.6 / +136.1 ps | +13.3 ps at 833 ps | +17.5 ps at 833 ps; flat +17.5 ps (top), +28.0 ps (partitions), +62.4 ps (across) | sign-off; flat timing |
+| Hold at FF | slack >= 0 | +4.8 ps | +10.1 ps; flat +10.1 / +4.8 / +30.6 ps | +10.1 ps; flat +10.1 / +4.8 / +30.4 ps | +6.6 ps | +10.1 ps; flat +10.1 / +6.6 / +26.4 ps | sign-off; flat timing |
+| Hit latency | at most 23 cycles | 19 at the partition port | 21, and 21 at each of the 16 alignments | 21, and 21 at each alignment |  | 21, and 21 at each alignment | `workload`, `alignments` runs |
+| Samples per lane and cycle on hits | at least 100% | 100% | 100% | 100% |  | 100% | `workload` run |
+| Clock insertion, port to every flop and macro | at most 600 ps | 185 ps mean inside the partition | flat at SS: 343 to 441 ps with derates, 361 to 420 ps without | flat at SS: 343.5 to 441.5 ps with derates, 361.5 to 420.5 ps without | 188 ps mean inside the partition | flat at SS: 349 to 443 ps with derates, 367 to 422 ps without | sign-off; flat timing |
+| Clock skew | at most 100 ps | 14.3 ps | flat spread at SS 98.0 ps with derates (58.9 without), 78.0 and 72.0 ps at TT and FF; 24.2 ps among the top's own registers | flat spread at SS 98.0 ps with derates (58.9 without), 78.1 and 72.0 ps at TT and FF; 24.3 ps among the top's own registers | 16.5 ps | flat spread at SS 94.0 ps with derates (54.6 without), 75.7 and 69.7 ps at TT and FF | sign-off; flat timing |
+| SLVT share | at most 35% | 9.3% | 29.1% of the top's own cells, 11.6% of the whole design | 29.1% of the top's own cells, 11.6% of the whole design | 14.9% | 28.7% of the top's own cells, 16.6% of the whole design | own check |
+| Partition utilization | 53% | 51.5% of the core less macros (placed) | | | 51.5% (53% +- 3%) |  | own check |
+| Channels between partitions | at most 10 um | | 9.94 um | 9.94 um |  | 9.94 um | own check |
+| Outline | goals 17,800 um2 (partition), 194,300 um2 (top), about 2:1 | 139.5 x 127.4 um, 17,782 um2 | 620.4 x 312.1 um, 193,624 um2, 1.99:1 | the same, held by `frozen` | release 1.0's, 139.5 x 127.4 um | release 1.0's, 620.4 x 312.1 um; pins and pin orders equal | sign-off `goals`, `frozen` |
+| Static IR drop | 1.0% (partition), 2.0% (top) | 0.19% (1.3 mV) | 0.89% (6.2 mV) | 0.89% (6.2 mV) | 0.25% (1.7 mV) | 1.01% (7.1 mV) | sign-off |
+| Routing layers | M1 to M6 (partition), M7 (top) | M2 to M6 | M2 to M7 | M2 to M7 | M2 to M6 | M2 to M7 | sign-off |
+| Cells | 52,000 (partition), 24,000 (top), synthesis at most 1.5 times | 40,009 synthesized, 45,717 placed | 30,757 synthesized, 47,537 placed | 31,114 synthesized, 47,633 placed | 39,770 synthesized, 45,265 placed | 31,327 synthesized, 49,227 placed | sign-off |
+| ECO size | goals of release 1.1 | | | 270 cells added (at most 290), 174 removed (at most 185), 710 nets rerouted (at most 760) |  |  | sign-off `frozen`, `goals` |
+| Register port: held wait, ERROR wait | at most 13 + floor(76 T<sub>clk</sub>/T<sub>hclk</sub>): 40 and 18 wait states at `hclk` 2.5 and 13.635 ns; ERROR after 8 | | | largest seen 34 and 14; ERROR after 8 in every asserted case |  | at 833 ps: bounds 38 and 17 wait states at `hclk` 2.5 and 13.635 ns; largest seen 32 and 14; ERROR after 8 | `reset_access` runs, `port-bench-eco` |
+| Power, workload run (estimate) | | 44.0 mW, of it 26.5 mW the macros | 374.4 mW, of it 351.9 mW the macros | 374.4 mW, of it 351.9 mW the macros | 46.6 mW, of it 27.6 mW the macros | 397.6 mW, of it 372.8 mW the macros | sign-off |
+| Coverage, lines / branches | | 99.4% / 99.3% | 99.5% / 99.2% | 99.5% / 99.2% | 99.4% / 99.3% | 99.5% / 99.2% | sign-off |
+| Mutants killed, all / control | | 100% / 95% | 93.3% / 85.0% | 93.3% / 85.0% | 100% / 95% | 93.3% / 85.0% | sign-off |
+| Withdrawn 256x128 shape | absent | absent; an instance stops the build | absent | absent | absent | absent | flow bad-input cases |
 
 ## Status
+
+Release 1.2, the 1200 MHz grade, is built and its two levels pass their development sign-off runs, but it
+is not signed off: its release run is still to be made (section Release 1.2).
 
 Release 1.0 (both levels) and release 1.1 (the ECO'd top) are routed, merged to GDS and signed off. One
 call of `make signoff` from a fresh clone at commit 58e4386 with an empty `build/` ran to its end in
@@ -68,6 +74,17 @@ through the patches in `eco/`. The partition's RTL is unchanged since the freeze
 
 Open items:
 
+* Release 1.2's release run: one `make signoff` from a fresh clone, about five hours, then `make handoff`.
+  Until it is recorded, the grade's figures are those of its development runs.
+* What the grade's benches cannot show at its clocks stands in `tb/pending`: at 16.4 core periods the
+  crossing bench lines up an `hclk` edge with a `clk` edge only once in 833, so late synchronizer resolution
+  is hardly simulated (a quiet time of 34 cycles, one under the grade's bound of 35, passes every seed), and
+  some bad inputs of the port bench fail no seed at 13.635 ns (`port_1200_faults`).
+* Release 1.1's `make port-bench-faults` stops at its bad input `hold_on_down`, which now fails only another
+  check, so the port bench's check "start between the two answers" has no bad input that fails it
+  (`tb/pending`, `port_bench_faults`).
+* The top's four-state bench read the status register as `0000000X` over AHB-Lite without failing. It is
+  release 1.0's bench; the weakness was seen on the grade's netlist and is not mended.
 * The top's global route ends with 8 gcell edges one track over, with no edge short of tracks on its layers
   (344 edges with the scripts of T6): 5 at the west band's corners with the spine, in gcell rows that the
   partition rows' edges cut, and 3 in the miss and configuration regions of pipes 0 and 7. Trials T13 to
@@ -83,7 +100,8 @@ Open items:
 * The held wait of release 1.1 (up to 40 wait states at the nominal clocks) exceeds the usual 16, as the
   integration notes state. The testbenches' synchronizers are ideal flops, so the largest waits seen (34 and
   14) stay under the bounds (40 and 18).
-* The flat clock spread meets 100 ps with 2 ps to spare (98.0 ps at SS with derates) in both releases.
+* The flat clock spread meets 100 ps with 2 ps to spare (98.0 ps at SS with derates) in releases 1.0 and 1.1,
+  and with 6 ps in the grade's development run (94.0 ps).
 * The pipe has about 40,000 cells and the top's own logic about 31,000, against estimates of 26,000 and
   12,000. No lane count comes within 15% of the estimate, so `LANES` stays at 4
   (`runs/01_lane_count.rst`, review finding 13), and both outlines are larger than the plan's.
@@ -92,6 +110,57 @@ Open items:
 * The hand-off's timing and drop reports use the flow's extraction and the timer's default activity and
   read differently from sign-off's (release 1.1's top: drop 1.59% against 0.89%); sign-off's figures are the
   ones to judge.
+
+## Release 1.2
+
+Release 1.2 is the 1200 MHz speed grade: both levels closed with `clk` at 833 ps at SS with OCV and hold at
+FF, with release 1.1's function, inside release 1.0's outlines, pin positions, pin orders and bump sites, so
+that the SoC can take it in place of release 1.1 (specification, section 1200 MHz speed grade; integration
+notes, section 1200 MHz speed grade). Its synthesis reads release 1.1's sources as `make eco-sources` writes
+them, and `make grade-TARGET` runs release 1.0's rules for it in a make of its own (`mk/grade_1200.mk`) with
+its folders `build/mc_pipe_1200` and `build/bevel_mc_1200`, its constraints (the period stands in
+`constraints/clock_1200.sdc`), and its own scripts for the stages that differ: the partition's floorplan with
+release 1.0's outline as fixed numbers, the pins of both levels from release 1.0's pin shapes, and the
+partition's placement, which takes inverter pairs out of the chains' outputs. The RTL is not changed: no path
+needed it. The grade's sign-off configurations are `signoff/mc_pipe_1200.toml` and
+`signoff/bevel_mc_1200.toml`, with the locked limits of their names.
+
+![The grade's routed top level, drawn as the release 1.0 picture above](doc/images/bevel_mc_1200.png)
+
+The picture is drawn by `flow/bevel_mc/image.py` from the final DEF of the grade's development run TG2 at 900
+pixels; `doc/images/mc_pipe_1200.png` is the routed partition of PG2, drawn by `flow/mc_pipe/image.py` and
+scaled to 400 pixels. The runs, their worst paths and the changes between them are in
+`runs/16_grade_1200.rst`.
+
+Release 1.2 is not signed off yet, because its release run, one `make signoff` from a fresh clone with an
+empty `build/`, has not been made; that call builds releases 1.0, 1.1 and the grade and takes about five
+hours, so it is to be started at the start of a session. The grade's development runs in the working build
+(design files and layout scripts of commit 570d561, sign-off configurations of commit d028747) give:
+
+* `mc_pipe_1200` run PG2: SIGNOFF PASS, 28 checks, figures recorded in `runs/signoff.csv`. Setup +13.3 ps at
+  SS (`cmd_valid` into the command queue), hold +6.6 ps at FF, drop 0.25%, 0 DRC violations.
+* `bevel_mc_1200` run TG2: SIGNOFF PASS, 29 checks, `levels` and `drc` included, figures recorded. Setup
+  +17.5 ps at SS (`cmd_valid[5]` into its command slice), hold +10.1 ps at FF, `rst_n` to the west edge's
+  `pred_last[4]` +83.3 ps, drop 1.01% (7.1 mV), hit latency 21 cycles, 0 DRC violations.
+* Own checks on the same build, each run once: the floorplan check on both levels (outlines, 332 and 1,456
+  pin shapes and both pin orders equal to release 1.0's, utilization 51.5%) and its four bad inputs; the
+  SLVT share (14.9% in the partition, 28.7% of the top's own cells, 16.6% of the whole design); scan shift
+  through all 37 chains; four-state after reset on both synthesized netlists; flat timing across both levels
+  at 833 ps, FLAT TIMING PASS at every corner with and without derates (setup +17.5, +28.0 and +62.4 ps at
+  SS, hold +10.1, +6.6 and +26.4 ps at FF for the top, the partitions and across; insertion 349 to 443 ps
+  and spread 94.0 ps at SS with derates), read on the parasitics of TG2's layout from the sign-off run before
+  the last; the crossing and port benches at 833 ps with `hclk` at 2.5 and 13.635 ns and their bad inputs.
+* `make handoff-grade` wrote both levels' views into `build/handoff/grade_1200`, and both pin orders equal
+  the committed ones. Its own reports read setup +13.4 ps (top) and +11.4 ps (partition), hold +10.3 and
+  +6.9 ps, and a drop of 1.74% at the top with the timer's default activity; sign-off's figures are the ones
+  to judge.
+* `make ci` (31 steps) passed in a fresh clone of commit e14bfb9 with an empty `HOME` in 2,126 s, while a
+  sign-off run of the grade's top shared the machine; its time on an idle machine was not measured.
+
+No path needed an RTL change: the grade closed with synthesis at effort 3 on the partition, a reset budget
+moved from the partition to the top (350 ps instead of 300), and release 1.0's repair and hold ECO. The
+review's finding that the quiet time needs 32 of its 64 cycles at 400 MHz does not follow from the
+specification's formula, which gives 9 (2.5 ns is 3.0 core periods); 35 at 13.635 ns is the grade's bound.
 
 ## Release 1.1
 
@@ -141,7 +210,7 @@ whose design files are the release's.
 | [doc/bank_map.rst](doc/bank_map.rst) | map of the old cache banks to the new macros |
 | [doc/pin_order/](doc/pin_order/) | the pin order of each level, written by `make pin-order` |
 | [doc/design_review.rst](doc/design_review.rst) | the reviews, with the test or run that covers each finding |
-| [doc/release_notes.rst](doc/release_notes.rst) | what release 1.1 changes at the register port, and release 1.0's behaviour |
+| [doc/release_notes.rst](doc/release_notes.rst) | what release 1.2 and release 1.1 change, and release 1.0's behaviour |
 | [doc/verification.rst](doc/verification.rst) | reference model, protocol models and testbenches |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which tool runs each step |
@@ -157,8 +226,8 @@ can be a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing in three lanes side by side (the test command; `.ci/run` calls it) |
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, then the own checks of both releases (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only the ECO's) |
-| `make handoff` | the hand-off of both levels and of release 1.1's top from the signed-off layouts, listed below (`make handoff-pipe`, `handoff-top` and `handoff-eco` make one level) |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, the own checks of both releases, then the 1200 MHz grade: both levels' layouts, the runs of `mc_pipe_1200` and `bevel_mc_1200` and the grade's own checks (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only the ECO's, `GRADE_SIGNOFF_RECORD=--record` only the grade's) |
+| `make handoff` | the hand-off of both levels, of release 1.1's top and of the grade's two levels from the signed-off layouts, listed below (`make handoff-pipe`, `handoff-top`, `handoff-eco` and `handoff-grade` make one release's) |
 | `make pin-order` | the committed pin order files written again from the routed layouts |
 | `make pipe-route`, `make pipe-gds`, `make pipe-views` | the partition from RTL to a routed database, its GDS and its LEF and Liberty views |
 | `make top-place`, `make top-cts`, `make top-grt` | the top level through placement, clock tree and global route |
@@ -170,6 +239,9 @@ can be a link to a cache folder.
 | `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-gds` | release 1.1: the patched RTL and testbench, their synthesis, the ECO on the top's final database, and its GDS |
 | `make signoff-eco`, `make signoff-eco-checks`, `make eco-equivalence-final`, `make eco-image` | release 1.1's sign-off run, its own checks, the equivalence of its netlist with the patched RTL, and the picture of the patch |
 | `make port-bench`, `make port-bench-eco`, `make handshake-bench-eco` | the register port under core and fabric resets on each release (release 1.0 fails it, a listed miss), and the crossing on release 1.1 |
+| `make grade-TARGET` | any target of the two levels above for the 1200 MHz grade, such as `grade-pipe-route`, `grade-pipe-views`, `grade-top-final`, `grade-top-eco` |
+| `make signoff-grade-checks`, `make check-floorplan-1200` | the grade's own checks, and its floorplan against release 1.0's outlines, pins and pin orders |
+| `make handshake-bench-1200`, `make port-bench-1200` | the crossing and register port benches on the grade's sources at 833 ps with `hclk` at 2.5 and 13.635 ns (and `handshake-bench-short-1200`, `port-bench-fault-1200` on bad inputs) |
 
 `make handoff` writes, for each level into `build/handoff/mc_pipe` and `build/handoff/bevel_mc`: the
 routed database (`.odb`) and DEF, the GDS, the LEF abstract, Liberty at SS, TT and FF (a session a
@@ -184,6 +256,10 @@ Release 1.1's top, the ECO on the top of release 1.0, gets the same files and re
 name (`bevel_mc.gds`, `bevel_mc_SS.lib` and so on), as do the cells in its views, so you can take either
 top's folder as it is. Its manifest names the release. The ECO must not move a pin, so its pin order must
 equal `doc/pin_order/bevel_mc.pin_order` in every line but the first, which names the database.
+
+The grade's two levels get the same files and reports in `build/handoff/grade_1200/mc_pipe` and
+`build/handoff/grade_1200/bevel_mc`, under release 1.0's names. Their manifests name the release, and each pin
+order must equal the committed one in every line but the first, which names the database.
 
 Every stage depends on the content of its inputs, not their dates, so a stage is redone only when a file
 that it reads has changed.

@@ -576,6 +576,24 @@ or a report section is missing or cannot be parsed. Each corner's report is ``bu
 The table of all corners is ``build/flat/summary.txt``. ``make flat-timing-fault`` runs five bad inputs, and each
 one must fail with its own message.
 
+The 1200 MHz grade's flat timing runs the same sessions on the grade's sign-off runs with
+``flow/flat/func_1200.sdc``, which takes the period from ``constraints/clock_1200.sdc`` and then reads
+``flow/flat/func.sdc``. Its results are in ``build/flat_1200``. ``make signoff-grade-checks`` runs it with the
+grade's floorplan check, SLVT shares, scan shift, four-state and benches.
+
+Floorplan check of the 1200 MHz grade
+-------------------------------------
+
+``make check-floorplan-1200`` runs the floorplan check of release 1.0 on the grade's placed layouts, with the
+grade's stage scripts and limits, and adds what the grade must keep. Each level's die, every signal pin's layer,
+shape and place, and the places and orientations of the macros or partitions must equal those of release 1.0's
+placed DEF, each pin order must equal the committed one in ``doc/pin_order``, and the partition's standard cells
+must fill 53% +- 3% of its core less the macros. Four bad inputs, made by ``sed`` from the grade's partition DEF
+(``tests/cases/pin_moved_one_track``, ``swapped_pins``, ``wider_outline`` and ``utilization_over_band``), must
+each fail it with their own message. Release 1.0's pin orders and DEFs are read, not rebuilt, so a missing one
+fails the check. Only signal pins are compared; supply pins and bump sites rest on the equal die and on the
+grid scripts, which the grade does not change.
+
 What is not checked
 -------------------
 

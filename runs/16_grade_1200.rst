@@ -178,8 +178,9 @@ static drop of the top's VDD 1.74% at TT with the timer's default activity.
 CI
 --
 
-``.ci/run`` in a fresh clone of commit e14bfb9 with an empty ``HOME``: 31 steps passed in 2,126 s, while
-TG2's first sign-off run shared the machine. The grade's steps took 38 to 403 s each there.
+``.ci/run`` in a fresh clone of commit e14bfb9 with an empty ``HOME``: 31 steps passed in 2,126 s, while a
+sign-off run of TG2 shared the machine. In a fresh clone of commit e43678c on an otherwise idle machine: 31
+steps passed in 1,250 s.
 
 Report excerpts
 ---------------

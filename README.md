@@ -66,8 +66,8 @@ final netlist with the patched RTL, and flat timing across both levels of each r
 then exited 0 and wrote release 1.1's views beside release 1.0's. The `lock` check reads the locked limits
 beside the project, which were placed beside that clone; in a clone without them it is not applicable.
 
-`make ci` (21 steps in three lanes side by side) passed in a fresh clone of commit 3063463 with an empty
-`HOME` in 818 s through `.ci/run`.
+`make ci` (31 steps in three lanes side by side, the grade's included) passed in a fresh clone of commit
+e43678c with an empty `HOME` in 1,250 s through `.ci/run`.
 
 RTL freeze was declared at commit 17f16cc, and release 1.0's RTL is locked. Release 1.1 changes it only
 through the patches in `eco/`. The partition's RTL is unchanged since the freeze.
@@ -154,8 +154,8 @@ hours, so it is to be started at the start of a session. The grade's development
   the committed ones. Its own reports read setup +13.4 ps (top) and +11.4 ps (partition), hold +10.3 and
   +6.9 ps, and a drop of 1.74% at the top with the timer's default activity; sign-off's figures are the ones
   to judge.
-* `make ci` (31 steps) passed in a fresh clone of commit e14bfb9 with an empty `HOME` in 2,126 s, while a
-  sign-off run of the grade's top shared the machine; its time on an idle machine was not measured.
+* `make ci` (31 steps) passed through `.ci/run` in a fresh clone of commit e43678c with an empty `HOME` in
+  1,250 s on an otherwise idle machine (and at commit e14bfb9 in 2,126 s beside a sign-off run).
 
 No path needed an RTL change: the grade closed with synthesis at effort 3 on the partition, a reset budget
 moved from the partition to the top (350 ps instead of 300), and release 1.0's repair and hold ECO. The

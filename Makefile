@@ -7,13 +7,15 @@ SHELL := /bin/bash
 # Stage inputs by content
 # A stage depends on stamps of its inputs, and a stamp is rewritten only when the
 # checksum of its file changes, so a touched but unchanged file redoes nothing.
+# make signoff runs several makes side by side that check the same stamps, so each
+# writes its checksum to a file of its own and renames it over the stamp in one step.
 STAMPS := build/stamps
 content = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 
 $(STAMPS)/%.sum: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $< > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 FORCE:
 .PHONY: FORCE

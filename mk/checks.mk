@@ -409,3 +409,16 @@ port-bench-fault-1200: $(PORT_1200_BUILD)/ratio_0.f $(PORT_1200_BUILD)/ratio_4.f
 	@echo "port: the planted fault failed on release 1.2 at $(GRADE_BENCH_CLOCKS), as it must"
 
 .PHONY: handshake-bench-1200 handshake-bench-short-1200 port-bench-1200 port-bench-fault-1200
+
+# Content stamps under makes side by side
+# make signoff runs several makes at once that check the same stamps; the stamp rule must survive that, and
+# the rule of release 1.2's first release run, whose makes shared one temporary file a stamp, must fail it.
+STAMP_RACE_BUILD = $(CHECKS_BUILD)/stamp_race
+
+check-stamp-race:
+	tests/stamps/stamp_race.sh Makefile $(STAMP_RACE_BUILD)/rule
+	@if tests/stamps/stamp_race.sh tests/cases/stamp_rule_shared_temp.mk $(STAMP_RACE_BUILD)/shared_temp \
+	    > $(STAMP_RACE_BUILD)/shared_temp.log 2>&1; then \
+	    echo "stamp_race: FAIL, the shared temporary file passed"; exit 1; \
+	else echo "stamp_race: the shared temporary file failed, as it must: $$(tail -1 $(STAMP_RACE_BUILD)/shared_temp.log)"; fi
+.PHONY: check-stamp-race

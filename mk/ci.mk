@@ -13,7 +13,7 @@ CI_ECO_CHECKS := lock,design,bench
 CI_TOP_LANE := top-function
 CI_CHECK_LANE := pipe-function handshake-bench handshake-bench-fault handshake-bench-short reset-proof model-tests \
 	eco-function handshake-bench-eco handshake-bench-short-eco port-bench-eco top-early grade-design \
-	handshake-bench-1200 port-bench-1200
+	handshake-bench-1200 port-bench-1200 stamp-race
 CI_FLOW_LANE := pipe-global pipe-equivalence pipe-place pipe-views top-synth pipe-early top-equivalence \
 	check-floorplan-pipe pipe-flow-faults grade-pipe-global grade-pipe-equivalence grade-pipe-place grade-pipe-views \
 	grade-top-synth grade-pipe-early grade-top-early
@@ -92,6 +92,9 @@ ci-pipe-function:
 
 ci-handshake-bench:
 	$(call ci_step,handshake-bench,register crossing under resets of either domain,,$(CI_CHECK_MAKE) handshake-bench)
+
+ci-stamp-race:
+	$(call ci_step,stamp-race,content stamps under makes side by side,,$(CI_CHECK_MAKE) check-stamp-race)
 
 ci-handshake-bench-fault:
 	$(call ci_step,handshake-bench-fault,register crossing with its planted fault,,$(CI_CHECK_MAKE) handshake-bench-fault)

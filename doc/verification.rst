@@ -594,6 +594,17 @@ each fail it with their own message. Release 1.0's pin orders and DEFs are read,
 fails the check. Only signal pins are compared; supply pins and bump sites rest on the equal die and on the
 grid scripts, which the grade does not change.
 
+Content stamps under makes side by side
+---------------------------------------
+
+Every stage depends on content stamps of its inputs, and ``make signoff`` runs several makes at once that
+check the same stamps. ``make check-stamp-race`` (``tests/stamps/stamp_race.sh``, a CI step) runs 20 rounds
+of 12 makes side by side on the stamps of the RTL files with the project's stamp rule and a stamp folder of
+its own, half of the rounds without stamps, and fails when a make fails, a stamp does not hold its file's
+checksum or a temporary file is left. Its bad input is the rule that the first release run of release 1.2
+failed on (``tests/cases/stamp_rule_shared_temp.mk``, one temporary file a stamp for all makes), which fails
+220 of the 240 makes. It checks the rule alone, not a whole ``make signoff``.
+
 What is not checked
 -------------------
 

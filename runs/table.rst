@@ -389,3 +389,62 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - 49,227
      - 193,624 (die)
      - the 1200 MHz grade
+   * - P8
+     - ``mc_pipe``
+     - first release run of release 1.2 (3f5b4a6): layout and whole sign-off SIGNOFF PASS, lock and record
+       pass; DEF equal to P7's
+     - +36.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 45,717
+     - 17,782 (die)
+     - release 1.2, first release run
+   * - T19
+     - ``bevel_mc``
+     - same call: release 1.0's top, hold ECO, whole sign-off SIGNOFF PASS, lock and record pass; DEF equal
+       to T18's
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 8
+     - 0
+     - 47,537
+     - 193,624 (die)
+     - release 1.2, first release run
+   * - E3
+     - ``bevel_mc_eco``
+     - same call: release 1.1's ECO on T19, whole sign-off SIGNOFF PASS with frozen and lock, figures
+       written to the clone's record; DEF equal to E2's
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - 47,633
+     - 193,624 (die)
+     - release 1.2, first release run
+   * - PG3
+     - ``mc_pipe_1200``
+     - same call: the grade's layouts stopped before synthesis on the stamp race; sign-off SIGNOFF FAIL for
+       want of a layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 1.2, first release run
+   * - TG3
+     - ``bevel_mc_1200``
+     - same call: no layout; its ECO's pre-ECO sign-off found no partition views, SIGNOFF FAIL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 1.2, first release run

@@ -24,7 +24,8 @@ netlists and parasitics, and the project's own checks. Release 1.0's layouts of 
 release run at f01aaf3 (P5, T12) and of the run at 8668e93 (P6, T17) byte for byte. Paths through the SRAM
 macros and power figures rest on the macro's typical-only model and are estimates. The two columns of the 1200 MHz grade
 come from its development runs PG2 and TG2 and the own checks on that build (`runs/16_grade_1200.rst`), not
-from a release run, which is still to be made.
+from a release run: the first release run, at commit 3f5b4a6, failed in its grade part
+(`runs/17_release_1_2_first_run.rst`).
 
 | Target | Limit | Partition `mc_pipe` (P7) | Top `bevel_mc`, release 1.0 (T18) | Top, release 1.1 (E2) | Partition `mc_pipe_1200`, 1200 MHz grade (PG2, development) | Top `bevel_mc_1200`, 1200 MHz grade (TG2, development) | Source |
 |---|---|---|---|---|---|---|---|
@@ -51,7 +52,11 @@ from a release run, which is still to be made.
 ## Status
 
 Release 1.2, the 1200 MHz grade, is built and its two levels pass their development sign-off runs, but it
-is not signed off: its release run is still to be made (section Release 1.2).
+is not signed off. Its first release run, one `make signoff` from a fresh clone of commit 3f5b4a6, failed in
+its grade part: two makes that `make signoff` runs side by side raced on the content stamps' temporary files,
+so the grade's layouts stopped before synthesis (`runs/17_release_1_2_first_run.rst`). Commit af8cf58 makes
+the stamps safe for that and adds a check of it to CI. The release run is to be made again from a fresh clone,
+at the start of a session (section Release 1.2).
 
 Release 1.0 (both levels) and release 1.1 (the ECO'd top) are routed, merged to GDS and signed off. One
 call of `make signoff` from a fresh clone at commit 58e4386 with an empty `build/` ran to its end in
@@ -66,8 +71,9 @@ final netlist with the patched RTL, and flat timing across both levels of each r
 then exited 0 and wrote release 1.1's views beside release 1.0's. The `lock` check reads the locked limits
 beside the project, which were placed beside that clone; in a clone without them it is not applicable.
 
-`make ci` (31 steps in three lanes side by side, the grade's included) passed in a fresh clone of commit
-e43678c with an empty `HOME` in 1,250 s through `.ci/run`.
+`make ci` (32 steps in three lanes side by side, the grade's and the stamp race check included) passed in a
+fresh clone of commit af8cf58 with an empty `HOME` in 1,464 s through `.ci/run`, beside a layout and
+sign-off run of the grade.
 
 RTL freeze was declared at commit 17f16cc, and release 1.0's RTL is locked. Release 1.1 changes it only
 through the patches in `eco/`. The partition's RTL is unchanged since the freeze.
@@ -75,7 +81,15 @@ through the patches in `eco/`. The partition's RTL is unchanged since the freeze
 Open items:
 
 * Release 1.2's release run: one `make signoff` from a fresh clone, about five hours, then `make handoff`.
-  Until it is recorded, the grade's figures are those of its development runs.
+  The first, at commit 3f5b4a6, failed in the grade's part on the stamp race that af8cf58 mends; the same call
+  signed off release 1.0 and release 1.1 again (SIGNOFF PASS for `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, on
+  DEFs equal to release 1.1's release run byte for byte). Until a release run passes, the grade's figures are
+  those of its development runs.
+* A final stage of the top made again leaves the hold ECO looking up to date within that make call, because
+  the final stage's copy of its files before the ECO (`pre_eco/final.odb`) is named by a rule with only an
+  order-only prerequisite. The failed release run rebuilt release 1.0's top that way, and release 1.1's ECO
+  was then made in the same make on the files without the hold ECO; a later make redoes the hold ECO. A build from a clean checkout makes each stage once and is not affected; the rule is
+  not mended yet.
 * What the grade's benches cannot show at its clocks stands in `tb/pending`: at 16.4 core periods the
   crossing bench lines up an `hclk` edge with a `clk` edge only once in 833, so late synchronizer resolution
   is hardly simulated (a quiet time of 34 cycles, one under the grade's bound of 35, passes every seed), and
@@ -132,10 +146,13 @@ pixels; `doc/images/mc_pipe_1200.png` is the routed partition of PG2, drawn by `
 scaled to 400 pixels. The runs, their worst paths and the changes between them are in
 `runs/16_grade_1200.rst`.
 
-Release 1.2 is not signed off yet, because its release run, one `make signoff` from a fresh clone with an
-empty `build/`, has not been made; that call builds releases 1.0, 1.1 and the grade and takes about five
-hours, so it is to be started at the start of a session. The grade's development runs in the working build
-(design files and layout scripts of commit 570d561, sign-off configurations of commit d028747) give:
+Release 1.2 is not signed off yet, because no release run, one `make signoff` from a fresh clone with an
+empty `build/`, has passed; that call builds releases 1.0, 1.1 and the grade and takes about five hours, so it
+is to be started at the start of a session. The first, at commit 3f5b4a6, signed off releases 1.0 and 1.1
+again in 2 h 23 min and then failed in the grade's part on a race between two makes over the content stamps
+(`runs/17_release_1_2_first_run.rst`); commit af8cf58 mends the stamp rule. The grade's development runs in
+the working build (design files and layout scripts of commit 570d561, sign-off configurations of commit
+d028747) give:
 
 * `mc_pipe_1200` run PG2: SIGNOFF PASS, 28 checks, figures recorded in `runs/signoff.csv`. Setup +13.3 ps at
   SS (`cmd_valid` into the command queue), hold +6.6 ps at FF, drop 0.25%, 0 DRC violations.

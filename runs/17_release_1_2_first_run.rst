@@ -101,7 +101,46 @@ The grade partition's synthesis and final DEF equal those of the development run
 does the grade top's DEF before its hold ECO (TG2's ``pre_eco/final.def``). The grade's layouts took about
 25 minutes beside the other checks.
 
-The grade's sign-off runs and own checks in this step had not ended when this record was first written.
+Both grade levels then passed their whole sign-off runs, with the configurations of the release and without
+``--record``, so that ``record`` compared every figure with the development runs' record:
+
+.. code-block:: text
+
+    release checks and grade layout: status 0 after 2154 s at 2026-12-21T11:30:27Z
+    SIGNOFF PASS mc_pipe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+        PASS  drc          3 of 3 items passed, 1400 s  (37 of 182 windows)
+        PASS  record       14 of 14 items passed
+    grade pipe run and top eco: status 0 after 3671 s at 2026-12-21T11:55:44Z
+    SIGNOFF PASS bevel_mc_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+        PASS  drc          3 of 3 items passed, 2919 s  (404 of 2016 windows)
+        PASS  levels       1 of 1 items passed
+        PASS  record       20 of 20 items passed
+    grade top run: status 0 after 6601 s at 2026-12-21T12:44:34Z
+
+Every figure of both reports equals that of PG2 and TG2 (setup +13.3 and +17.5 ps at SS, hold +6.6 and
++10.1 ps at FF, drop 0.25% and 1.01%, 45,265 and 49,227 placed cells, 0 DRC violations), and the grade top's
+final DEF after its hold ECO equals TG2's byte for byte. Of the runs' input checksums only the GDS files
+differ, and with them the partition's report that the top reads; the partition's GDS differs from PG2's in
+1,080 bytes spread over the file, which fits the write times that a GDS holds for each structure, and no
+layer was compared here beyond sign-off's own checks.
+
+The grade's own checks then passed in one call (``grade checks: status 0 after 7482 s at
+2026-12-21T12:59:15Z``): the floorplan check of both levels against release 1.0's outlines, pins and pin
+orders with its four bad inputs failing, the SLVT share (16.55% of the whole design), scan shift through the
+partition's 4 and the top's 37 chains, four-state after reset on both synthesized netlists, the crossing bench
+(200 seeds; a quiet time of 33 cycles failed 82, as it must), the register port bench (200 seeds, held wait at
+most 32 of 38 and 14 of 17 wait states, ERROR wait 8) and its bad input, and flat timing across both levels:
+
+.. code-block:: text
+
+    Flat timing of the grade at 833 ps (derated, worst slack in ps: partition / top / across)
+    SS     derated  setup            28.0 / 0          17.5 / 0          62.4 / 0
+    FF     derated  hold              6.6 / 0          10.1 / 0          26.4 / 0
+    SS     derated  clk   all          97881     32   349.0   443.0   394.9    94.0 112.5 / -138.5
+    FLAT TIMING PASS
+
+``make handoff-grade`` then exited 0 after 54 s, and both pin orders matched the committed ones. These figures
+equal those of the development build given in the run record The 1200 MHz grade.
 
 Next
 ----

@@ -448,3 +448,27 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - -
      - -
      - release 1.2, first release run
+   * - PG4
+     - ``mc_pipe_1200``
+     - the rest of the same call's recipe in its clone at af8cf58, not a release run: layout from empty
+       folders, DEF equal to PG2's; whole sign-off SIGNOFF PASS with record comparing
+     - +13.3 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 45,265
+     - 17,782 (die)
+     - release 1.2, after the first release run
+   * - TG4
+     - ``bevel_mc_1200``
+     - same: on PG4's views, route and hold ECO, final DEF equal to TG2's; whole sign-off SIGNOFF PASS with
+       levels, drc and record
+     - +17.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 7
+     - 0
+     - 49,227
+     - 193,624 (die)
+     - release 1.2, after the first release run

@@ -55,8 +55,9 @@ Release 1.2, the 1200 MHz grade, is built and its two levels pass their developm
 is not signed off. Its first release run, one `make signoff` from a fresh clone of commit 3f5b4a6, failed in
 its grade part: two makes that `make signoff` runs side by side raced on the content stamps' temporary files,
 so the grade's layouts stopped before synthesis (`runs/17_release_1_2_first_run.rst`). Commit af8cf58 makes
-the stamps safe for that and adds a check of it to CI. The release run is to be made again from a fresh clone,
-at the start of a session (section Release 1.2).
+the stamps safe for that and adds a check of it to CI; the rest of the recipe, resumed in that clone at
+af8cf58, built the grade and passed both its sign-off runs and its own checks. The release run is to be made
+again from a fresh clone, at the start of a session (section Release 1.2).
 
 Release 1.0 (both levels) and release 1.1 (the ECO'd top) are routed, merged to GDS and signed off. One
 call of `make signoff` from a fresh clone at commit 58e4386 with an empty `build/` ran to its end in
@@ -150,7 +151,11 @@ Release 1.2 is not signed off yet, because no release run, one `make signoff` fr
 empty `build/`, has passed; that call builds releases 1.0, 1.1 and the grade and takes about five hours, so it
 is to be started at the start of a session. The first, at commit 3f5b4a6, signed off releases 1.0 and 1.1
 again in 2 h 23 min and then failed in the grade's part on a race between two makes over the content stamps
-(`runs/17_release_1_2_first_run.rst`); commit af8cf58 mends the stamp rule. The grade's development runs in
+(`runs/17_release_1_2_first_run.rst`); commit af8cf58 mends the stamp rule. In the same clone at af8cf58,
+the rest of the recipe then built the grade from empty folders, to DEFs equal to the development runs' byte
+for byte, and both grade runs passed (`mc_pipe_1200` SIGNOFF PASS with 29 checks, `bevel_mc_1200` with 30,
+`record` comparing every figure with the development runs'), as did every own check of the grade and
+`make handoff-grade`; being a resumed call, that is not a release run. The grade's development runs in
 the working build (design files and layout scripts of commit 570d561, sign-off configurations of commit
 d028747) give:
 

@@ -73,8 +73,8 @@ then exited 0 and wrote release 1.1's views beside release 1.0's. The `lock` che
 beside the project, which were placed beside that clone; in a clone without them it is not applicable.
 
 `make ci` (32 steps in three lanes side by side, the grade's and the stamp race check included) passed in a
-fresh clone of commit af8cf58 with an empty `HOME` in 1,464 s through `.ci/run`, beside a layout and
-sign-off run of the grade.
+fresh clone of commit af8cf58 with an empty `HOME` in 1,464 s through `.ci/run`, beside the grade's layouts
+and the own checks of releases 1.0 and 1.1.
 
 RTL freeze was declared at commit 17f16cc, and release 1.0's RTL is locked. Release 1.1 changes it only
 through the patches in `eco/`. The partition's RTL is unchanged since the freeze.

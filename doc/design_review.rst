@@ -352,9 +352,10 @@ Release 1.2 review
 The plan of release 1.2, the 1200 MHz speed grade, was reviewed in the same way, against the requirements, the
 plan of the grade and the released documents, constraints, scripts and run records. The cases were worked
 through the budgets, limits and mode changes at 833 ps. Four faults were shown, numbered as in that review.
-The tests below ran on the grade's development build (run record The 1200 MHz grade). No release run of the
-grade, one ``make signoff`` from a clean checkout, has passed yet (run record First release run of release
-1.2).
+The tests below ran on the grade's development build (run record The 1200 MHz grade), and each of them ran
+again with the same result in the release run of release 1.2, one ``make signoff`` from a clean checkout of
+commit 0bd8f54 (run record Release run of release 1.2 from a clean checkout), except the port bench's bad
+input, which ran once in that run's clone after the call.
 
 .. list-table::
    :header-rows: 1
@@ -398,12 +399,13 @@ grade, one ``make signoff`` from a clean checkout, has passed yet (run record Fi
      - medium
      - The grade is built and signed off after release 1.1 within the same call, which then takes about
        4.7 hours plus the grade's repair, so the release run is started on an otherwise idle machine.
-     - Not passed yet: the release run of release 1.2, one ``make signoff`` from a clean checkout, with its
-       time recorded. ``make signoff`` runs the grade after release 1.1 and the top's run alone. Its first
-       call, at commit 3f5b4a6, ran the three sign-off runs of releases 1.0 and 1.1 (two tops side by side,
-       32 GB in use at one reading) and then failed before the grade's layouts on a race over the content stamps
-       between the two makes that run side by side, which ``make check-stamp-race`` now covers (run record
-       First release run of release 1.2).
+     - The release run of release 1.2 (run record Release run of release 1.2 from a clean checkout): one
+       ``make signoff`` from a clean checkout of commit 0bd8f54 ran the three sign-off runs of releases 1.0
+       and 1.1 (two tops side by side), then the grade's runs, the grade top's alone, and every own check, and
+       exited 0 after 16,198 s; all five runs ended in SIGNOFF PASS. Its first call, at commit 3f5b4a6, had
+       failed before the grade's layouts on a race over the content stamps between the two makes that run
+       side by side, which ``make check-stamp-race`` now covers (run record First release run of release
+       1.2).
    * - 21
      - The slowest ``hclk`` given as a fifteenth of ``clk``. At 1.2 GHz that is 80 MHz instead of 73.3 MHz,
        so a SoC that runs release 1.1 at 75 MHz would have to change its fabric clock. The crossing does not

@@ -9,8 +9,10 @@ function of release 1.1 and ``clk`` at 1.2 GHz. It is pin-compatible with releas
 pin positions, pin orders and bump sites are those of release 1.0. ``hclk`` keeps its range of 73.3 to
 400 MHz, and the first register access after a core reset waits at most 38 wait states at 400 MHz. At
 13.635 ns the minimum ``rst_n`` low time is 121.9 ns and the held wait at most 17 wait states. No RTL changes:
-the grade is release 1.1's RTL laid out again for 833 ps. Its development runs pass sign-off; the release is
-signed off once its release run, one ``make signoff`` from a clean checkout, is recorded.
+the grade is release 1.1's RTL laid out again for 833 ps. Release 1.2 is commit 0bd8f54: one ``make signoff``
+from a clean checkout of it signed off both grade levels (``mc_pipe_1200`` with setup +13.3 ps at SS and hold
++6.6 ps at FF, ``bevel_mc_1200`` with +17.5 ps and +10.1 ps) beside releases 1.0 and 1.1, and every own check
+of the grade passed (run record Release run of release 1.2 from a clean checkout).
 
 Release 1.1
 -----------

@@ -472,3 +472,63 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - 49,227
      - 193,624 (die)
      - release 1.2, after the first release run
+   * - P9
+     - ``mc_pipe``
+     - release run of release 1.2 (0bd8f54): layout and whole sign-off SIGNOFF PASS, lock and record pass;
+       figures equal to P7's
+     - +36.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 45,717
+     - 17,782 (die)
+     - release 1.2, release run
+   * - T20
+     - ``bevel_mc``
+     - same call: release 1.0's top, hold ECO, whole sign-off SIGNOFF PASS, lock and record pass; figures
+       equal to T18's
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 8
+     - 0
+     - 47,537
+     - 193,624 (die)
+     - release 1.2, release run
+   * - E4
+     - ``bevel_mc_eco``
+     - same call: release 1.1's ECO on T20, whole sign-off SIGNOFF PASS with frozen and lock, figures
+       written to the clone's record and equal to E2's
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - 47,633
+     - 193,624 (die)
+     - release 1.2, release run
+   * - PG5
+     - ``mc_pipe_1200``
+     - same call: the grade partition from empty folders, whole sign-off SIGNOFF PASS with lock, figures
+       written to the clone's record and equal to PG2's
+     - +13.3 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 45,265
+     - 17,782 (die)
+     - release 1.2, release run
+   * - TG5
+     - ``bevel_mc_1200``
+     - same call: on PG5's views, route and hold ECO; whole sign-off SIGNOFF PASS with lock, levels and drc,
+       figures written to the clone's record and equal to TG2's
+     - +17.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 7
+     - 0
+     - 49,227
+     - 193,624 (die)
+     - release 1.2, release run

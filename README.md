@@ -23,11 +23,12 @@ whole sign-off run P7, release 1.0's top run T18, release 1.1's top run E2, the 
 netlists and parasitics, and the project's own checks. Release 1.0's layouts of that run equal those of the
 release run at f01aaf3 (P5, T12) and of the run at 8668e93 (P6, T17) byte for byte. Paths through the SRAM
 macros and power figures rest on the macro's typical-only model and are estimates. The two columns of the 1200 MHz grade
-come from its development runs PG2 and TG2 and the own checks on that build (`runs/16_grade_1200.rst`), not
-from a release run: the first release run, at commit 3f5b4a6, failed in its grade part
-(`runs/17_release_1_2_first_run.rst`).
+come from release 1.2's release run, one call of `make signoff` from a fresh clone at commit 0bd8f54 with an
+empty `build/` (`runs/18_release_1_2.rst`): the grade partition's run PG5, the grade top's run TG5, flat
+timing on their netlists and parasitics and the grade's own checks. The same call signed off releases 1.0 and
+1.1 again (P9, T20, E4) with every figure equal to the columns' runs P7, T18 and E2.
 
-| Target | Limit | Partition `mc_pipe` (P7) | Top `bevel_mc`, release 1.0 (T18) | Top, release 1.1 (E2) | Partition `mc_pipe_1200`, 1200 MHz grade (PG2, development) | Top `bevel_mc_1200`, 1200 MHz grade (TG2, development) | Source |
+| Target | Limit | Partition `mc_pipe` (P7) | Top `bevel_mc`, release 1.0 (T18) | Top, release 1.1 (E2) | Partition `mc_pipe_1200`, 1200 MHz grade (PG5) | Top `bevel_mc_1200`, 1200 MHz grade (TG5) | Source |
 |---|---|---|---|---|---|---|---|
 | Core clock at SS with OCV, setup | 909 ps (833 ps for the grade), slack >= 0 | +36.0 ps | +36.6 ps; flat +36.6 ps (top), +38.6 ps (partitions), +136.1 ps (across) | +36.6 ps; flat +36.6 / +38.6 / +136.1 ps | +13.3 ps at 833 ps | +17.5 ps at 833 ps; flat +17.5 ps (top), +28.0 ps (partitions), +62.4 ps (across) | sign-off; flat timing |
 | Hold at FF | slack >= 0 | +4.8 ps | +10.1 ps; flat +10.1 / +4.8 / +30.6 ps | +10.1 ps; flat +10.1 / +4.8 / +30.4 ps | +6.6 ps | +10.1 ps; flat +10.1 / +6.6 / +26.4 ps | sign-off; flat timing |
@@ -51,13 +52,15 @@ from a release run: the first release run, at commit 3f5b4a6, failed in its grad
 
 ## Status
 
-Release 1.2, the 1200 MHz grade, is built and its two levels pass their development sign-off runs, but it
-is not signed off. Its first release run, one `make signoff` from a fresh clone of commit 3f5b4a6, failed in
-its grade part: two makes that `make signoff` runs side by side raced on the content stamps' temporary files,
-so the grade's layouts stopped before synthesis (`runs/17_release_1_2_first_run.rst`). Commit af8cf58 makes
-the stamps safe for that and adds a check of it to CI; the rest of the recipe, resumed in that clone at
-af8cf58, built the grade and passed both its sign-off runs and its own checks. The release run is to be made
-again from a fresh clone, at the start of a session (section Release 1.2).
+Release 1.2, the 1200 MHz grade, is signed off. One call of `make signoff` from a fresh clone at commit
+0bd8f54 with an empty `build/` ran to its end in 16,198 s and exited 0, and `make handoff` then exited 0 after
+163 s (`runs/18_release_1_2.rst`). In that call `mc_pipe` (P9, 29 checks), `bevel_mc` (T20, 30) and
+`bevel_mc_eco` (E4, 30) ended in SIGNOFF PASS again, and then `mc_pipe_1200` (PG5, 28 checks) and
+`bevel_mc_1200` (TG5, 29 checks, `levels` and `drc` included) ended in SIGNOFF PASS, `lock` passing in all
+five; every own check of the three releases passed in the same call. The grade's port bench bad input is not
+part of `make signoff` and was run once in the same clone after it, failing as it must. The first release run,
+at commit 3f5b4a6, had failed in the grade's part on a race between two makes over the content stamps
+(`runs/17_release_1_2_first_run.rst`), which commit af8cf58 mends.
 
 Release 1.0 (both levels) and release 1.1 (the ECO'd top) are routed, merged to GDS and signed off. One
 call of `make signoff` from a fresh clone at commit 58e4386 with an empty `build/` ran to its end in
@@ -74,18 +77,19 @@ beside the project, which were placed beside that clone; in a clone without them
 
 `make ci` (32 steps in three lanes side by side, the grade's and the stamp race check included) passed in a
 fresh clone of commit af8cf58 with an empty `HOME` in 1,464 s through `.ci/run`, beside the grade's layouts
-and the own checks of releases 1.0 and 1.1.
+and the own checks of releases 1.0 and 1.1, and passed again when the release commit 0bd8f54 landed, in
+1,186 s.
 
 RTL freeze was declared at commit 17f16cc, and release 1.0's RTL is locked. Release 1.1 changes it only
 through the patches in `eco/`. The partition's RTL is unchanged since the freeze.
 
 Open items:
 
-* Release 1.2's release run: one `make signoff` from a fresh clone, about five hours, then `make handoff`.
-  The first, at commit 3f5b4a6, failed in the grade's part on the stamp race that af8cf58 mends; the same call
-  signed off release 1.0 and release 1.1 again (SIGNOFF PASS for `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, on
-  DEFs equal to release 1.1's release run byte for byte). Until a release run passes, the grade's figures are
-  those of its development runs.
+* Release 1.2's release run ran on a machine without the earlier builds, so its DEFs were compared with the
+  earlier runs' only through their sign-off figures, which are all equal, and through the grade top's picture,
+  which equals the committed one byte for byte; no byte-for-byte comparison of the DEFs was made.
+* The port bench's bad input on the grade (`make port-bench-fault-1200`) is not in `make signoff` or CI; it was
+  run once in the release run's clone after that call, and failed as it must.
 * A final stage of the top made again leaves the hold ECO looking up to date within that make call, because
   the final stage's copy of its files before the ECO (`pre_eco/final.odb`) is named by a rule with only an
   order-only prerequisite. The failed release run rebuilt release 1.0's top that way, and release 1.1's ECO
@@ -99,7 +103,8 @@ Open items:
   check, so the port bench's check "start between the two answers" has no bad input that fails it
   (`tb/pending`, `port_bench_faults`).
 * The top's four-state bench read the status register as `0000000X` over AHB-Lite without failing. It is
-  release 1.0's bench; the weakness was seen on the grade's netlist and is not mended.
+  release 1.0's bench; the weakness was seen on the grade's netlist in a development build and is not mended
+  (in release 1.2's release run it read `00000002` on all three tops).
 * The top's global route ends with 8 gcell edges one track over, with no edge short of tracks on its layers
   (344 edges with the scripts of T6): 5 at the west band's corners with the spine, in gcell rows that the
   partition rows' edges cut, and 3 in the miss and configuration regions of pipes 0 and 7. Trials T13 to
@@ -116,7 +121,7 @@ Open items:
   integration notes state. The testbenches' synchronizers are ideal flops, so the largest waits seen (34 and
   14) stay under the bounds (40 and 18).
 * The flat clock spread meets 100 ps with 2 ps to spare (98.0 ps at SS with derates) in releases 1.0 and 1.1,
-  and with 6 ps in the grade's development run (94.0 ps).
+  and with 6 ps in the grade's release run (94.0 ps, flat timing on TG5).
 * The pipe has about 40,000 cells and the top's own logic about 31,000, against estimates of 26,000 and
   12,000. No lane count comes within 15% of the estimate, so `LANES` stays at 4
   (`runs/01_lane_count.rst`, review finding 13), and both outlines are larger than the plan's.
@@ -143,21 +148,33 @@ needed it. The grade's sign-off configurations are `signoff/mc_pipe_1200.toml` a
 ![The grade's routed top level, drawn as the release 1.0 picture above](doc/images/bevel_mc_1200.png)
 
 The picture is drawn by `flow/bevel_mc/image.py` from the final DEF of the grade's development run TG2 at 900
-pixels; `doc/images/mc_pipe_1200.png` is the routed partition of PG2, drawn by `flow/mc_pipe/image.py` and
-scaled to 400 pixels. The runs, their worst paths and the changes between them are in
+pixels, and drawn again from the release run's TG5 it is the same file byte for byte;
+`doc/images/mc_pipe_1200.png` is the routed partition of PG2, drawn by `flow/mc_pipe/image.py` and scaled to
+400 pixels (not drawn again from PG5). The runs, their worst paths and the changes between them are in
 `runs/16_grade_1200.rst`.
 
-Release 1.2 is not signed off yet, because no release run, one `make signoff` from a fresh clone with an
-empty `build/`, has passed; that call builds releases 1.0, 1.1 and the grade and takes about five hours, so it
-is to be started at the start of a session. The first, at commit 3f5b4a6, signed off releases 1.0 and 1.1
-again in 2 h 23 min and then failed in the grade's part on a race between two makes over the content stamps
-(`runs/17_release_1_2_first_run.rst`); commit af8cf58 mends the stamp rule. In the same clone at af8cf58,
-the rest of the recipe then built the grade from empty folders, to DEFs equal to the development runs' byte
-for byte, and both grade runs passed (`mc_pipe_1200` SIGNOFF PASS with 29 checks, `bevel_mc_1200` with 30,
-`record` comparing every figure with the development runs'), as did every own check of the grade and
-`make handoff-grade`; being a resumed call, that is not a release run. The grade's development runs in
-the working build (design files and layout scripts of commit 570d561, sign-off configurations of commit
-d028747) give:
+Release 1.2 is commit 0bd8f54, the commit of its release run (`runs/18_release_1_2.rst`): one `make signoff`
+from a fresh clone with an empty `build/`, which built and signed off releases 1.0 and 1.1 and then the grade,
+in 4 h 30 min, and one `make handoff`, which wrote the grade's views into `build/handoff/grade_1200` beside
+the others with both pin orders equal to the committed ones. Its figures:
+
+* `mc_pipe_1200` run PG5: SIGNOFF PASS, 28 checks. Setup +13.3 ps at SS (`cmd_valid` into the command queue),
+  hold +6.6 ps at FF, drop 0.25%, 0 DRC violations.
+* `bevel_mc_1200` run TG5: SIGNOFF PASS, 29 checks, `levels` and `drc` included. Setup +17.5 ps at SS
+  (`cmd_valid[5]` into its command slice), hold +10.1 ps at FF, worst output path +64.0 ps (the core
+  reset synchronizer's output to the west edge's `pred_last[4]`), drop 1.01% (7.1 mV), hit latency 21 cycles, 0 DRC violations.
+* The grade's own checks in the same call: the floorplan check on both levels (outlines, pin positions and
+  both pin orders equal to release 1.0's, utilization 51.5%) and its four bad inputs; the SLVT share (14.9%
+  in the partition, 28.7% of the top's own cells, 16.55% of the whole design); scan shift through all 37
+  chains; four-state after reset on both synthesized netlists; flat timing across both levels at 833 ps,
+  FLAT TIMING PASS (setup +17.5, +28.0 and +62.4 ps at SS, hold +10.1, +6.6 and +26.4 ps at FF for the top,
+  the partitions and across; insertion 349 to 443 ps and spread 94.0 ps at SS with derates); the crossing
+  bench (200 seeds, and a quiet time of 33 cycles failing 82, as it must) and the register port bench (held
+  wait at most 32 of 38 and 14 of 17 wait states, ERROR after 8) at 833 ps with `hclk` at 2.5 and 13.635 ns.
+
+Before it, the first release run at 3f5b4a6 failed in the grade's part on the stamp race
+(`runs/17_release_1_2_first_run.rst`), and the grade's development runs in the working build (design files
+and layout scripts of commit 570d561, sign-off configurations of commit d028747) gave the same setup, hold, drop and cell figures:
 
 * `mc_pipe_1200` run PG2: SIGNOFF PASS, 28 checks, figures recorded in `runs/signoff.csv`. Setup +13.3 ps at
   SS (`cmd_valid` into the command queue), hold +6.6 ps at FF, drop 0.25%, 0 DRC violations.

@@ -78,7 +78,8 @@ beside the project, which were placed beside that clone; in a clone without them
 `make ci` (32 steps in three lanes side by side, the grade's and the stamp race check included) passed in a
 fresh clone of commit af8cf58 with an empty `HOME` in 1,464 s through `.ci/run`, beside the grade's layouts
 and the own checks of releases 1.0 and 1.1, and passed again when the release commit 0bd8f54 landed, in
-1,186 s.
+1,186 s, and through `.ci/run` in a fresh clone of commit 6ad03de (the release run's record) with an empty
+`HOME`, 32 steps in 1,319 s on an otherwise idle machine.
 
 RTL freeze was declared at commit 17f16cc, and release 1.0's RTL is locked. Release 1.1 changes it only
 through the patches in `eco/`. The partition's RTL is unchanged since the freeze.

@@ -123,7 +123,8 @@ bypassed.
        after both are released is held until the core is up.
 
 ``rst_n`` must stay low for at least nine ``hclk`` periods (22.5 ns at 400 MHz, 122.7 ns at a fifteenth of
-``clk``). The register port needs that time to see the reset as complete. After a shorter pulse, a
+``clk``). ``hresetn`` must be low at one rising edge of ``hclk`` at least. The register port needs that time
+to see the reset as complete. After a shorter pulse, a
 stream-register access taken while the core settles can get ERROR, and one taken right after a pulse of
 less than 6 T\ :sub:`hclk` - 4 T\ :sub:`clk` always does.
 
@@ -160,7 +161,7 @@ Programming a stream
 
 The registers are listed in the interface document, section Registers, and the memory layout that they
 describe in the format document. After a core reset every stream is disabled, and ``STATUS.IDLE`` reads 1
-within a few cycles.
+from the first access after the reset.
 
 1. Release ``rst_n`` after at least nine ``hclk`` periods. You can read ``ID`` (0x42430108) at any time,
    and the first register write may follow at once, because the port holds it until the core is up.
@@ -341,9 +342,10 @@ and its partition keeps release 1.0's outline, pins and pin order. Only the cell
 outline are built again, so you can place the grade where release 1.1 stands without a change to your
 floorplan or package.
 
-The grade is being built and is not yet signed off. Its views, clock insertion and spread, scan chain lengths
-and drop figures come from its own layouts and sign-off runs, and none of them is available yet. The figures
-elsewhere in these notes are those of releases 1.0 and 1.1.
+The grade is signed off as release 1.2. Its views, clock insertion and spread, scan chain lengths and drop
+figures come from its own layouts and sign-off runs, and its sign-off figures stand beside those of the other
+releases in the README, section Targets and results. The figures elsewhere in these notes are those of
+releases 1.0 and 1.1.
 
 .. list-table:: What your SoC provides
    :header-rows: 1

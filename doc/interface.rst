@@ -113,9 +113,9 @@ luma and eighth samples for chroma. The chroma block is half the luma block in e
 position. The integer and fractional parts of the displacement are ``mv >>> 2`` and ``mv & 3`` for luma,
 and ``mv >>> 3`` and ``mv & 7`` for chroma. Reference positions outside the picture are clamped to its edge.
 
-``cmd_newpic`` marks the first command of a new picture. The pipe waits until its outstanding fills have
-landed, then invalidates its whole cache before it looks up the command's blocks, because a DPB slot may hold
-a new picture.
+``cmd_newpic`` marks the first command of a new picture. The pipe waits until every outstanding fill and
+length read of the pipe has landed, then invalidates its whole cache before it looks up the command's blocks,
+because a DPB slot may hold a new picture.
 
 Prediction output order
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,7 +270,8 @@ stream above) and the following.
    * - ``sts_err``, ``sts_hit``, ``sts_miss``
      - out
      - 1 each
-     - one-cycle pulses: an error beat, a sub-block served without a miss, a cache block allocated
+     - one-cycle pulses: an error beat, a sub-block whose lookup allocated no cache block, a cache block
+       allocated
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -320,8 +321,8 @@ the register's value at that edge. Stream *s* has its registers at 0x100 + 0x40 
    * - +0x04
      - ``STATUS``
      - RO, W1C
-     - bit 0 ``IDLE``, bit 1 ``ENABLED``, bit 2 ``FILL_ERR`` (sticky, write 1 to clear), bit 3
-       ``CFG_ERR`` (sticky, write 1 to clear)
+     - bit 0 ``IDLE``, bit 1 ``ENABLED`` (reads ``CTRL.ENABLE``), bit 2 ``FILL_ERR`` (sticky, set within 8
+       cycles after an error beat is taken, write 1 to clear), bit 3 ``CFG_ERR`` (sticky, write 1 to clear)
    * - +0x08
      - ``PIC_SIZE``
      - RW
@@ -349,17 +350,19 @@ the register's value at that edge. Stream *s* has its registers at 0x100 + 0x40 
    * - +0x20
      - ``HIT_COUNT``
      - RO
-     - sub-blocks served without a miss, wrapping
+     - sub-blocks whose lookup allocated no cache block, blocks still being filled for an earlier
+       sub-block included, wrapping
    * - +0x24
      - ``MISS_COUNT``
      - RO
      - cache blocks fetched, wrapping
 
 Unmapped offsets read 0, ignore writes and respond OKAY. Write data bits outside a field are ignored. Every
-register resets to 0 with ``rst_n``. Every stream is then disabled, and ``STATUS.IDLE`` reads 1 within a
-few cycles. The memory layout that these registers describe is given in the format document.
+register resets to 0 with ``rst_n``. Every stream is then disabled, and ``STATUS.IDLE`` reads 1 from the
+first access after the reset. The memory layout that these registers describe is given in the format document.
 
-A write to ``CTRL`` takes effect whenever it is executed. A write to ``PIC_SIZE`` through ``ROW_PAGES``
+A write to ``CTRL`` takes effect whenever it is executed. After a write that sets ``ENABLE``, ``cmd_ready``
+rises within two cycles once the stream has room for a command. A write to ``PIC_SIZE`` through ``ROW_PAGES``
 takes effect only while ``ENABLE`` is 0 and ``IDLE`` is 1. Otherwise it is dropped and sets ``CFG_ERR``.
 
 Where requests meet
@@ -376,12 +379,11 @@ Where requests meet
    * - A fill write and a read of the same bank in one cycle
      - The write is done, the read waits one cycle. Samples returned are never a mix of old and new data.
    * - ``cmd_newpic`` with fills outstanding
-     - The command waits until every outstanding fill of the pipe has landed, then every tag and the length
-       cache are invalidated before its lookup.
+     - The command waits until every outstanding fill and length read of the pipe has landed, then every
+       tag and the length cache are invalidated before its lookup.
    * - Commands accepted before a ``cmd_newpic`` command
      - They are served from the blocks that they looked up, which hold the old picture. The invalidation
-       takes effect at the first lookup of the ``cmd_newpic`` command. Length-map beats requested before it
-       are dropped when they arrive.
+       takes effect at the first lookup of the ``cmd_newpic`` command.
    * - Two pipes miss the same block
      - Each pipe fetches the block for its own cache. The read master issues two bursts with the same
        address, each with its own pipe's ID. The caches share nothing.
@@ -406,7 +408,8 @@ Where requests meet
    * - ``ENABLE`` cleared during traffic
      - ``cmd_ready`` falls within two cycles after the write is executed. A command taken before it falls is
        served. Every accepted command returns all its beats and every outstanding burst lands. Then the
-       tags and the length cache are invalidated and ``IDLE`` reads 1.
+       tags and the length cache are invalidated, and ``IDLE`` reads 1 within 8 cycles after every accepted
+       command has sent its last beat and every burst has landed.
    * - ``ENABLE`` set again before ``IDLE`` reads 1
      - The stream goes on, and no command or beat is lost. The cache is invalidated only if the pipe had
        drained while it was disabled.
@@ -438,7 +441,7 @@ Where requests meet
      - It is not taken, because ``cmd_ready`` stays 0 until the stream is enabled. Once the stream is
        enabled, the command is accepted and served normally.
    * - An AHB-Lite access in the first cycle after ``hresetn`` is released
-     - It is served normally.
+     - It is served normally, when ``hresetn`` was low at one rising edge of ``hclk`` at least.
    * - An AHB-Lite access to a stream register while the core domain is in reset
      - ERROR response after at most 8 wait states, and a write is dropped. The bus side learns of the core
        reset through a synchronizer, so an access that starts within 4 T\ :sub:`hclk` + T\ :sub:`clk` of

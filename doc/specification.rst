@@ -102,10 +102,9 @@ cache. A victim is chosen only among unlocked blocks that are not being filled: 
 exists, otherwise the next eligible block after the last victim. So the first 32 blocks after a reset or a
 new picture all stay in the cache.
 
-A command with ``cmd_newpic`` waits until every fill of the pipe has landed and then invalidates every tag
-and the length cache, because a DPB slot may hold a new picture. A disable does the same once the pipe is
-idle, so a stream can be given a new DPB base or length map while it is disabled. Length beats requested
-before an invalidation are dropped when they arrive.
+A command with ``cmd_newpic`` waits until every outstanding fill and length read of the pipe has landed and
+then invalidates every tag and the length cache, because a DPB slot may hold a new picture. A disable does
+the same once the pipe is idle, so a stream can be given a new DPB base or length map while it is disabled.
 
 Misses and fills
 ~~~~~~~~~~~~~~~~
@@ -510,6 +509,9 @@ first to the last sample of a run of 16 x 16 commands. A 16 x 16 command produce
 window rows and 32 chroma beats from 22 window rows, so the banks, which deliver one row a cycle, have 28
 spare cycles per command. The horizontal stage runs ahead into the row queue and so hides the preload of the
 next strip (7 rows for luma, 3 for chroma).
+
+The rate is specified for runs of 16 x 16 commands. The banks deliver one window row a cycle, so runs of
+commands with fewer beats than window rows, such as 8 x 4 or 4 x 8, send fewer samples a cycle.
 
 Floorplan
 ---------
@@ -919,8 +921,7 @@ Power and drop
 The drop limits stay 1.0% inside the partition and 2.0% at the top (7 mV and 14 mV at the typical corner's
 0.7 V). The analysis runs with the activity at the grade's clock, so the dynamic power of the cells rises with
 it, and each macro still counts 3.5 mW on top of its Liberty power. The grade's drop figures are those of its
-sign-off runs, recorded in the README, section Targets and results. Until those runs are made, the grade has
-no measured drop.
+sign-off runs, recorded in the README, section Targets and results, beside those of the other releases.
 
 Register crossing at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,11 +10,14 @@ ECO_RTL_PATCH = eco/rtl.patch
 ECO_TB_PATCH = eco/tb.patch
 ECO_SOURCES_DONE = $(ECO_SRC)/patched
 
-$(ECO_SOURCES_DONE): $(call content,$(ECO_RTL_PATCH) $(wildcard $(ECO_TB_PATCH)) $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv tb/unit/*.f))
+# Later releases make their copies with this rule, in a make of their own that names the folder and the
+# patches in the order that they apply.
+ECO_PATCHES = $(ECO_RTL_PATCH) $(wildcard $(ECO_TB_PATCH))
+
+$(ECO_SOURCES_DONE): $(call content,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv tb/unit/*.f))
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_RTL_PATCH)
-	if [ -f $(ECO_TB_PATCH) ]; then patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_TB_PATCH); fi
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
 eco-sources: $(ECO_SOURCES_DONE)

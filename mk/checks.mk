@@ -156,24 +156,27 @@ check-cases: $(call content,$(SCAN_SHIFT_SCRIPTS) tests/check_slvt.py tests/four
 # Register crossing of release 1.1
 # The crossing bench runs its seeds on the patched crossing, which adds the output core_down and leaves the
 # bench's own ports as they were.
+# Later releases run these benches again on their own copies, in a make that names the copy's folder
+# (ECO_SRC), its release and its check folder.
+ECO_BENCH_RELEASE = release 1.1
 HANDSHAKE_ECO_BUILD = $(CHECKS_BUILD)/handshake_eco
-HANDSHAKE_SHORT_ECO = a quiet time of $(HANDSHAKE_SHORT_SETTLE) cycles in release 1.1
+HANDSHAKE_SHORT_ECO = a quiet time of $(HANDSHAKE_SHORT_SETTLE) cycles in $(ECO_BENCH_RELEASE)
 
 handshake-bench-eco: $(ECO_SOURCES_DONE)
 	@mkdir -p $(HANDSHAKE_ECO_BUILD)
 	sed 's#^#$(ECO_SRC)/#' $(ECO_SRC)/tb/unit/mc_handshake.f > $(HANDSHAKE_ECO_BUILD)/files.f
-	@echo "handshake: $(HANDSHAKE_SEEDS) seeds of the crossing bench on release 1.1"
+	@echo "handshake: $(HANDSHAKE_SEEDS) seeds of the crossing bench on $(ECO_BENCH_RELEASE)"
 	@rm -f $(HANDSHAKE_ECO_BUILD)/logs/seed*.log
 	@failed=$$($(call handshake_seeds,$(HANDSHAKE_ECO_BUILD)/files.f,$(HANDSHAKE_ECO_BUILD)/logs)); \
 	if [ "$$failed" -ne 0 ]; then echo "handshake: FAIL, $$failed seeds failed, see $(HANDSHAKE_ECO_BUILD)/logs"; exit 1; fi
 	@$(call handshake_verdicts,$(HANDSHAKE_ECO_BUILD)/logs)
-	@echo "handshake: PASS on release 1.1"
+	@echo "handshake: PASS on $(ECO_BENCH_RELEASE)"
 
 handshake-bench-short-eco: $(ECO_SOURCES_DONE)
 	$(call handshake_expect_failure,$(HANDSHAKE_ECO_BUILD)/short,$(HANDSHAKE_SHORT_SETTLE),$(HANDSHAKE_SHORT_ECO),$(ECO_SRC)/)
 
 handshake-bench-fault-eco: $(ECO_SOURCES_DONE)
-	$(call handshake_expect_failure,$(HANDSHAKE_ECO_BUILD)/fault,1,the planted fault in release 1.1,$(ECO_SRC)/)
+	$(call handshake_expect_failure,$(HANDSHAKE_ECO_BUILD)/fault,1,the planted fault in $(ECO_BENCH_RELEASE),$(ECO_SRC)/)
 
 .PHONY: handshake-bench-eco handshake-bench-short-eco handshake-bench-fault-eco
 
@@ -218,7 +221,7 @@ port-bench: $(call content,tb/unit/mc_register_port.f $(PORT_SOURCES))
 	$(call port_bench,$(PORT_BUILD)/release_1_0/logs,tb/unit/mc_register_port.f,release 1.0)
 
 port-bench-eco: $(PORT_ECO_LIST)
-	$(call port_bench,$(PORT_BUILD)/release_1_1/logs,$(PORT_ECO_LIST),release 1.1)
+	$(call port_bench,$(PORT_BUILD)/release_1_1/logs,$(PORT_ECO_LIST),$(ECO_BENCH_RELEASE))
 
 # Bad inputs of the port bench
 # Each copy breaks one rule of the port or the crossing, and some seed must fail with the message of each
@@ -298,6 +301,8 @@ GRADE_BENCH_HCLK = 2500
 GRADE_BENCH_SLOW_HCLK = 13635
 GRADE_BENCH_CLOCKS = $(GRADE_BENCH_CLK) ps with hclk at $(GRADE_BENCH_HCLK) or $(GRADE_BENCH_SLOW_HCLK) ps
 
+GRADE_BENCH_RELEASE = release 1.2
+
 # bench_1200: release 1.1's bench, command that prints its file list, build folder, sed expressions
 define bench_1200
 	@test -n "$(GRADE_BENCH_CLK)" || { echo "$(notdir $(1)): FAIL, no clk period in $(GRADE_BENCH_CLOCK_SDC)"; exit 1; }
@@ -343,20 +348,20 @@ HANDSHAKE_1200_CLOCKS = \
 # The short copy's quiet time is the longest closed clear that the bench reaches at 13.635 ns,
 # ceil(2 T_hclk / T_clk) = 33 clk cycles, two under the grade's smallest safe quiet time of 35.
 HANDSHAKE_1200_SHORT_SETTLE = 33
-HANDSHAKE_1200_SHORT = a quiet time of $(HANDSHAKE_1200_SHORT_SETTLE) cycles in release 1.2 at $(GRADE_BENCH_CLOCKS)
+HANDSHAKE_1200_SHORT = a quiet time of $(HANDSHAKE_1200_SHORT_SETTLE) cycles in $(GRADE_BENCH_RELEASE) at $(GRADE_BENCH_CLOCKS)
 
 $(HANDSHAKE_1200_LIST): $(ECO_SOURCES_DONE) $(call content,mk/checks.mk $(GRADE_BENCH_CLOCK_SDC))
 	$(call bench_1200,$(ECO_SRC)/tb/unit/mc_handshake_tb.sv,$(HANDSHAKE_ECO_FILES),$(HANDSHAKE_1200_BUILD),\
 	    $(HANDSHAKE_1200_CLOCKS))
 
 handshake-bench-1200: $(HANDSHAKE_1200_LIST)
-	@echo "handshake: $(HANDSHAKE_SEEDS) seeds of the crossing bench on release 1.2 at $(GRADE_BENCH_CLOCKS)"
+	@echo "handshake: $(HANDSHAKE_SEEDS) seeds of the crossing bench on $(GRADE_BENCH_RELEASE) at $(GRADE_BENCH_CLOCKS)"
 	@rm -f $(HANDSHAKE_1200_BUILD)/logs/seed*.log
 	@failed=$$($(call handshake_seeds,$(HANDSHAKE_1200_LIST),$(HANDSHAKE_1200_BUILD)/logs)); \
 	$(call clock_pairs,$(HANDSHAKE_1200_BUILD)/logs,handshake,8,15) || exit 1; \
 	if [ "$$failed" -ne 0 ]; then echo "handshake: FAIL, $$failed seeds failed, see $(HANDSHAKE_1200_BUILD)/logs"; exit 1; fi
 	@$(call handshake_verdicts,$(HANDSHAKE_1200_BUILD)/logs)
-	@echo "handshake: PASS on release 1.2 at $(GRADE_BENCH_CLOCKS)"
+	@echo "handshake: PASS on $(GRADE_BENCH_RELEASE) at $(GRADE_BENCH_CLOCKS)"
 
 handshake-bench-short-1200: $(HANDSHAKE_1200_LIST)
 	$(call handshake_expect_failure,$(HANDSHAKE_1200_BUILD)/short,$(HANDSHAKE_1200_SHORT_SETTLE),$(HANDSHAKE_1200_SHORT),$(ECO_SRC)/,$(HANDSHAKE_1200_LIST))
@@ -382,7 +387,7 @@ $(PORT_1200_LIST): $(PORT_ECO_LIST) $(call content,mk/checks.mk $(GRADE_BENCH_CL
 	$(call bench_1200,$(ECO_SRC)/tb/unit/mc_register_port_tb.sv,cat $(PORT_ECO_LIST),$(PORT_1200_BUILD),$(PORT_1200_CLOCKS))
 
 port-bench-1200: $(PORT_1200_LIST)
-	$(call port_bench,$(PORT_1200_BUILD)/logs,$(PORT_1200_LIST),release 1.2 at $(GRADE_BENCH_CLOCKS))
+	$(call port_bench,$(PORT_1200_BUILD)/logs,$(PORT_1200_LIST),$(GRADE_BENCH_RELEASE) at $(GRADE_BENCH_CLOCKS))
 	@$(call clock_pairs,$(PORT_1200_BUILD)/logs,port,10,0)
 	@grep -L '^port: release 1.1 cases run' $(PORT_1200_BUILD)/logs/seed*.log | grep . \
 	    && { echo "port: FAIL, the seeds above skipped the cases of release 1.1"; exit 1; } || true
@@ -406,7 +411,7 @@ port-bench-fault-1200: PORT_FAULTS = $(PORT_1200_BUILD)/faults
 port-bench-fault-1200: $(PORT_1200_BUILD)/ratio_0.f $(PORT_1200_BUILD)/ratio_4.f
 	$(call port_fault_1200,$(GRADE_BENCH_HCLK),0)
 	$(call port_fault_1200,$(GRADE_BENCH_SLOW_HCLK),4)
-	@echo "port: the planted fault failed on release 1.2 at $(GRADE_BENCH_CLOCKS), as it must"
+	@echo "port: the planted fault failed on $(GRADE_BENCH_RELEASE) at $(GRADE_BENCH_CLOCKS), as it must"
 
 .PHONY: handshake-bench-1200 handshake-bench-short-1200 port-bench-1200 port-bench-fault-1200
 

@@ -13,10 +13,10 @@ CI_ECO_CHECKS := lock,design,bench
 CI_TOP_LANE := top-function
 CI_CHECK_LANE := pipe-function handshake-bench handshake-bench-fault handshake-bench-short reset-proof model-tests \
 	eco-function handshake-bench-eco handshake-bench-short-eco port-bench-eco top-early grade-design \
-	handshake-bench-1200 port-bench-1200 stamp-race
+	handshake-bench-1200 port-bench-1200 stamp-race function-1-3 grade-function-1-3
 CI_FLOW_LANE := pipe-global pipe-equivalence pipe-place pipe-views top-synth pipe-early top-equivalence \
 	check-floorplan-pipe pipe-flow-faults grade-pipe-global grade-pipe-equivalence grade-pipe-place grade-pipe-views \
-	grade-top-synth grade-pipe-early grade-top-early
+	grade-top-synth grade-pipe-early grade-top-early top-early-1-3 grade-top-early-1-3
 CI_STEPS := $(CI_CHECK_LANE) $(CI_TOP_LANE) $(CI_FLOW_LANE)
 CI_TOP_THREADS := 8
 CI_CHECK_THREADS := 3
@@ -208,6 +208,32 @@ ci-grade-top-early:
 	$(call ci_step,grade-top-early,early sign-off of the grade's synthesized top,grade-top-synth,\
 	    signoff run signoff/bevel_mc_1200.toml -j $(CI_FLOW_THREADS) --early $(GRADE_TOP_BUILD)/synth.v \
 	        --out $(CI_OUT)/bevel_mc_1200_early)
+
+# Release 1.3: both new tops' configurations with their testbench, and early sign-off of their synthesized
+# netlists against views of the placed partitions
+R13_CONFIG = signoff/bevel_mc_1_3.toml
+R13_GRADE_CONFIG = signoff/bevel_mc_1200_1_3.toml
+
+ci-function-1-3:
+	$(call ci_step,function-1-3,release 1.3 function checks,eco-function,\
+	    $(CI_CHECK_MAKE) $(R13_SOURCES_DONE) && \
+	    signoff run $(R13_CONFIG) -j $(CI_CHECK_THREADS) --only $(CI_ECO_CHECKS) --out $(CI_OUT)/bevel_mc_1_3_function)
+
+ci-grade-function-1-3:
+	$(call ci_step,grade-function-1-3,release 1.3 function checks of the 1200 MHz grade,function-1-3,\
+	    signoff run $(R13_GRADE_CONFIG) -j $(CI_CHECK_THREADS) --only $(CI_ECO_CHECKS) \
+	        --out $(CI_OUT)/bevel_mc_1200_1_3_function)
+
+ci-top-early-1-3:
+	$(call ci_step,top-early-1-3,early sign-off of release 1.3's synthesized top,top-synth,\
+	    $(CI_FLOW_MAKE) r13-synth $(CI_VIEWS) && \
+	    signoff run $(R13_CONFIG) -j $(CI_FLOW_THREADS) --early $(R13_SYNTH) --out $(CI_OUT)/bevel_mc_1_3_early)
+
+ci-grade-top-early-1-3:
+	$(call ci_step,grade-top-early-1-3,early sign-off of release 1.3's synthesized top of the grade,grade-top-synth,\
+	    $(CI_GRADE_MAKE) grade-1-3-r13-synth $(CI_GRADE_VIEWS) && \
+	    signoff run $(R13_GRADE_CONFIG) -j $(CI_FLOW_THREADS) --early $(R13_GRADE_BUILD)/synth.v \
+	        --out $(CI_OUT)/bevel_mc_1200_1_3_early)
 
 ci-steps: $(addprefix ci-,$(CI_STEPS))
 .PHONY: ci-steps $(addprefix ci-,$(CI_STEPS))

@@ -26,8 +26,8 @@ include $(sort $(wildcard tools/*.mk))
 help:
 	@echo "make ci        checks that CI runs on every landing"
 	@echo "make model     protocol models (outside CI)"
-	@echo "make signoff   every level of releases 1.0, 1.1 and 1.2 from a clean checkout to GDS, then sign-off and the own checks"
+	@echo "make signoff   every level of releases 1.0, 1.1, 1.2 and 1.3 from a clean checkout to GDS, then sign-off and the own checks"
 	@echo "make flat-timing   both levels timed flat at every corner (after sign-off)"
-	@echo "make handoff   hand-off of both levels, of release 1.1's top and of the 1200 MHz grade in build/handoff (after sign-off)"
+	@echo "make handoff   hand-off of both levels, of the tops of releases 1.1 and 1.3, and of the 1200 MHz grade with its release 1.3 top in build/handoff (after sign-off)"
 	@echo "make pin-order     rewrite the committed pin order files from the routed layouts"
 .PHONY: help

@@ -72,4 +72,24 @@ handoff-grade:
 	rm -f $(GRADE_HANDOFF_BUILD)/mc_pipe/manifest.txt $(GRADE_HANDOFF_BUILD)/bevel_mc/manifest.txt
 	$(MAKE) $(GRADE_SETTINGS) HANDOFF_BUILD=$(GRADE_HANDOFF_BUILD) HANDOFF_GRADE=1200 -k -j $(HANDOFF_SESSIONS) \
 	    handoff-pipe-files handoff-top-files
-.PHONY: handoff-grade
+
+# Hand-off of the grade's top of release 1.3
+# The grade's make hands off the ECO's top into a folder of its own, with the top's files taken from the ECO
+# and held to be newer than the grade's hold ECO that it started from. It reads the grade's partition hand-off
+# above and writes no partition of its own, so that hand-off must be whole and newer than the partition's
+# views, or the top's rules would copy newer views into it.
+R13_GRADE_HANDOFF_BUILD = build/handoff/grade_1200_1_3
+R13_GRADE_HANDOFF_PIPE = $(GRADE_HANDOFF_BUILD)/mc_pipe
+R13_GRADE_PIPE_VIEWS = $(GRADE_PIPE_BUILD)/views/mc_pipe.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(GRADE_PIPE_BUILD)/views/mc_pipe_$(corner).lib)
+R13_GRADE_HANDOFF_SETTINGS = HANDOFF_BUILD=$(R13_GRADE_HANDOFF_BUILD) HANDOFF_GRADE=1200 HANDOFF_GRADE_RELEASE=1.3 \
+	HANDOFF_PIPE=$(R13_GRADE_HANDOFF_PIPE) HANDOFF_TOP_FROM=$(R13_GRADE_BUILD) \
+	HANDOFF_OLDER_THAN_bevel_mc= HANDOFF_NEWER_THAN_bevel_mc=$(GRADE_TOP_BUILD)/eco.done
+
+handoff-grade-1-3:
+	rm -f $(R13_GRADE_HANDOFF_BUILD)/bevel_mc/manifest.txt
+	@for view in $(R13_GRADE_PIPE_VIEWS); do test $(R13_GRADE_HANDOFF_PIPE)/manifest.txt -nt $$view || { \
+	    echo "handoff: $(R13_GRADE_HANDOFF_PIPE)/manifest.txt is missing or not newer than $$view (make handoff-grade)"; \
+	    exit 1; }; done
+	$(MAKE) $(GRADE_SETTINGS) $(R13_GRADE_HANDOFF_SETTINGS) -k -j $(HANDOFF_SESSIONS) handoff-top-files
+.PHONY: handoff-grade handoff-grade-1-3

@@ -1,4 +1,4 @@
-# Sign-off of release 1.0 and of its ECO, release 1.1
+# Sign-off of release 1.0, of its ECO release 1.1, of the grade's release 1.2 and of release 1.3
 # The partition's layout and views come first. Its sign-off run then goes side by side with the top's layout,
 # which reads only the views, and the top's final stage is followed by its hold ECO and then by the ECO of
 # release 1.1. The two tops' runs come next, side by side, because their levels checks read the partition's
@@ -140,16 +140,41 @@ signoff-release-checks:
 	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-eco-checks || status=1; \
 	exit $$status
 
+# Release 1.3: the ECOs of both tops, made while the grade's top is signed off, then both runs side by side
+# and the own checks of both. R13_SIGNOFF_RECORD=--record writes release 1.3's figures to runs/signoff.csv.
+R13_SIGNOFF_RECORD = $(SIGNOFF_RECORD)
+
+signoff-1-3-layout:
+	$(MAKE) r13-layout r13-gds
+	$(MAKE) grade-1-3-r13-layout grade-1-3-r13-gds
+
+signoff-1-3-pair-run:
+	signoff run signoff/bevel_mc_1_3.toml -j $(SIGNOFF_PAIR_JOBS) $(R13_SIGNOFF_RECORD)
+
+signoff-grade-1-3-pair-run:
+	signoff run signoff/bevel_mc_1200_1_3.toml -j $(SIGNOFF_PAIR_JOBS) $(R13_SIGNOFF_RECORD)
+
+signoff-1-3-all-checks:
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-1-3-checks tests-1-3 || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-grade-1-3-checks || status=1; \
+	$(MAKE) benches-1-3 || status=1; \
+	exit $$status
+
 signoff:
 	$(MAKE) pipe-gds pipe-views
 	$(MAKE) -j 2 signoff-pipe-run signoff-eco-layout
 	$(MAKE) -j 2 signoff-top-pair-run signoff-eco-pair-run
 	status=0; \
 	$(MAKE) -k -j 2 signoff-release-checks signoff-grade-layout || status=1; \
-	$(MAKE) -j 2 signoff-grade-pipe-run signoff-grade-top-eco && $(MAKE) signoff-grade-top-run || status=1; \
+	$(MAKE) -j 2 signoff-grade-pipe-run signoff-grade-top-eco && \
+	    $(MAKE) -j 2 signoff-grade-top-run signoff-1-3-layout || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-grade-checks || status=1; \
+	$(MAKE) -j 2 signoff-1-3-pair-run signoff-grade-1-3-pair-run || status=1; \
+	$(MAKE) signoff-1-3-all-checks || status=1; \
 	exit $$status
 .PHONY: signoff signoff-pipe signoff-pipe-run signoff-top signoff-top-layout signoff-checks signoff-eco-layout \
 	signoff-eco signoff-top-pair-run signoff-eco-pair-run signoff-eco-checks check-floorplan-eco \
 	signoff-grade-checks check-floorplan-1200 signoff-grade-layout signoff-grade-pipe-run signoff-grade-top-eco \
-	signoff-grade-top-run signoff-release-checks
+	signoff-grade-top-run signoff-release-checks signoff-1-3-layout signoff-1-3-pair-run signoff-grade-1-3-pair-run \
+	signoff-1-3-all-checks

@@ -10,7 +10,7 @@ HANDOFF_ENV_mc_pipe = $(HANDOFF_ENV) LEVEL=mc_pipe HANDOFF_DIR=$(HANDOFF_PIPE) \
 	DB=$(HANDOFF_PIPE)/mc_pipe.odb DB_SOURCE=$(PIPE_ROUTED) LEFS="$(PIPE_CELL_LEFS) $(HANDOFF_PIPE_MACRO_LEF)" \
 	FUNC_SDC=$(PIPE_FUNC_SDC) SHIFT_SDC=$(HANDOFF_PIPE_SHIFT_SDC) IR_SOURCES=ports BLOCK_POWER=
 
-# Both top levels are the module bevel_mc, so their sessions write files of that name into their own folders.
+# Every top level is the module bevel_mc, so their sessions write files of that name into their own folders.
 # handoff_env_top: level
 handoff_env_top = $(HANDOFF_ENV) LEVEL=bevel_mc HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) \
 	DB=$(HANDOFF_BUILD)/$(1)/bevel_mc.odb DB_SOURCE=$(HANDOFF_SOURCE_$(1)) LEFS="$(TOP_CELL_LEFS) $(HANDOFF_PIPE)/mc_pipe.lef" \
@@ -18,11 +18,13 @@ handoff_env_top = $(HANDOFF_ENV) LEVEL=bevel_mc HANDOFF_DIR=$(HANDOFF_BUILD)/$(1
 	BLOCK_POWER="mc_pipe $(HANDOFF_PIPE_POWER)"
 HANDOFF_ENV_bevel_mc = $(call handoff_env_top,bevel_mc)
 HANDOFF_ENV_bevel_mc_eco = $(call handoff_env_top,bevel_mc_eco)
+HANDOFF_ENV_bevel_mc_1_3 = $(call handoff_env_top,bevel_mc_1_3)
 
 # Libraries of a level at a corner: corner
 handoff_libs_mc_pipe = $(call pipe_libs,$(1)) $(HANDOFF_PIPE_MACRO_LIB)
 handoff_libs_bevel_mc = $(call pipe_libs,$(1)) $(HANDOFF_PIPE)/mc_pipe_$(1).lib
 handoff_libs_bevel_mc_eco = $(call handoff_libs_bevel_mc,$(1))
+handoff_libs_bevel_mc_1_3 = $(call handoff_libs_bevel_mc,$(1))
 
 # Files that a level's sessions read besides its database: corner
 # The top's drop counts each partition at the power of the partition's own hand-off.
@@ -31,6 +33,7 @@ handoff_inputs_mc_pipe = $(call handoff_content,$(PIPE_CONSTRAINTS))
 handoff_inputs_bevel_mc = $(call handoff_content,$(TOP_SDC) $(TOP_SHIFT_SDC) flow/bevel_mc/bumps.tcl) \
 	$(HANDOFF_PIPE)/mc_pipe.lef $(HANDOFF_PIPE)/mc_pipe_$(1).lib $(if $(filter TT,$(1)),$(HANDOFF_PIPE_POWER))
 handoff_inputs_bevel_mc_eco = $(call handoff_inputs_bevel_mc,$(1))
+handoff_inputs_bevel_mc_1_3 = $(call handoff_inputs_bevel_mc,$(1))
 
 # handoff_corner: level, corner
 handoff_corner = $(call handoff_layout,$(HANDOFF_ENV_$(1)) CORNER=$(2) LIBS="$(call handoff_libs_$(1),$(2))",\
@@ -83,6 +86,7 @@ endef
 
 $(eval $(call handoff_top_views,bevel_mc))
 $(eval $(call handoff_top_views,bevel_mc_eco))
+$(eval $(call handoff_top_views,bevel_mc_1_3))
 
 # Check that the hand-off refuses bad inputs
 # Each case must fail with the message given. The pin order case needs the partition's hand-off first, and

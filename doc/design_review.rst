@@ -427,3 +427,56 @@ within its shares at both levels, and the grade's sign-off runs measure it. The 
 the top's side: at the first global route the top's reset tree to the outer columns missed its 300 ps by up
 to 25 ps, so the grade gives the top 350 ps and the partition, whose own reset paths kept 92 ps, the rest
 (run record The 1200 MHz grade).
+
+Release 1.3 review
+------------------
+
+Release 1.3 mends three defects of the top's RTL that releases 1.0, 1.1 and 1.2 share, each reported with its
+rule, input and cause. Each mend changes what the ports show in its case, so each has a test that fails on
+release 1.1's sources and passes on release 1.3's (``make tests-1-3``). Two findings came from running the
+released crossing and port benches on the first form of the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Resolution
+     - Test
+   * - 22
+     - ``CTRL.ENABLE`` cleared while the top's command slice holds commands. The pipe's queue lowers its ready
+       as soon as its copy of the enable falls, so the slice keeps up to two accepted commands, and the pipe
+       reports idle without them. ``STATUS.IDLE`` reads 1 and the configuration lock opens before they are
+       served.
+     - high
+     - Each pipe's enable is held high while its command slice holds a command or can still take one, so the
+       slice drains into the pipe before the pipe can report idle.
+     - ``disable_drain`` in the top testbench (line ``+test=reconfig,disable_drain``): 4 x 4 commands, whole
+       64 x 64 commands with ``pred_ready`` low and larger commands, every beat checked, ``IDLE`` and
+       ``CFG_ERR`` polled during the drain. On release 1.1's sources it ends in BENCH FAIL with ``IDLE`` read
+       1 while beats are still to come.
+   * - 23
+     - The crossing's error flag changes at a core reset without an acknowledge, while the bus side loads 37
+       flops from it on the edge that sees the acknowledge.
+     - high
+     - The core sets the flag in reset only on an edge that changes the acknowledge. With that alone the
+       released crossing bench failed 151 of 200 seeds: a start that the bus side's clear swallows gets no
+       acknowledge, and its answer read the flag of the access before. The bus side now reads every answer as
+       an error while ``core_up`` is low. The register port already leaves its wait state when ``core_up``
+       falls, so the port's answers do not change.
+     - An assertion in the crossing and port benches that the flag changes only on a ``clk`` edge that
+       changes the acknowledge, with core resets two to three ``hclk`` periods after an acknowledge. It fails
+       every seed on release 1.1's sources (seed 1 in ``make tests-1-3``).
+   * - 24
+     - The slave holds off its synchronized reset for one edge after an access taken in the reset's last
+       cycles, which covers only a synchronizer that releases on its second edge.
+     - high
+     - The hold-off lasts two edges, while ``hresetn`` itself stays high. A hold-off of two edges alone failed
+       2 of 200 seeds of the released port bench: after a second short ``hresetn`` pulse it kept
+       ``ahb_hreadyout`` low for a cycle after the master had dropped its transfer.
+     - ``fabric_release`` in the top testbench (line ``+test=fabric_reset,fabric_release``): a read and a
+       held write in the first cycle after ``hresetn``, with the device's ``hresetn`` pin rising 10 ps after
+       that edge as a late first stage sees it. On release 1.1's sources the read ends OKAY with 0x00000000
+       and the held write is lost.

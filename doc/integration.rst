@@ -97,8 +97,8 @@ Resets
 
 ``rst_n`` resets the core domain and ``hresetn`` the AHB-Lite port. Both are active low and may assert at
 any time, in any order. Bevel-MC synchronizes each to its own clock. A synchronizer output asserts with its
-input and is released two clock edges after the input rises. In ``test_mode`` the synchronizers are
-bypassed.
+input and is released two clock edges after the input rises, or three when its first stage resolves late. In
+``test_mode`` the synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1

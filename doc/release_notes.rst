@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 mends three defects in the RTL of the top level, and only those. It is built as an ECO on both
+current tops: release 1.1's top at 1.1 GHz (``bevel_mc_1_3``) and the 1200 MHz grade's top
+(``bevel_mc_1200_1_3``). The partitions, ports, pin positions, pin orders, outlines and the hit latency are
+those of the releases that each top replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Case
+     - Defect in
+     - Release 1.3
+   * - ``CTRL.ENABLE`` cleared while the top's command slice holds accepted commands
+     - 1.0, 1.1, 1.2
+     - Every accepted command returns all its beats before ``IDLE`` reads 1 and before a configuration
+       write is taken, and it is predicted from the configuration in force when it was accepted. Before,
+       up to two commands stayed in the slice until the stream was enabled again, and ``IDLE`` read 1
+       without them.
+   * - A core reset in the few ``hclk`` cycles after the core answers a register access
+     - 1.0, 1.1, 1.2
+     - The access ends with OKAY and the register's value, or with ERROR. Before, the answer's error flag
+       could change while the bus side loaded its response registers, which could then split into a
+       one-cycle ERROR, a request that the bus side never took, or read data mixed from the register and 0.
+   * - An access in the first ``hclk`` cycle after ``hresetn`` rises, with the bus reset synchronizer's first
+       stage resolving late
+     - 1.0, 1.1, 1.2
+     - Served normally. Before, a read ended OKAY with 0x00000000 and was executed afterwards, and in
+       releases 1.1 and 1.2 a write taken while the core was not up was lost with OKAY.
+
 Release 1.2
 -----------
 

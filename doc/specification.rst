@@ -146,6 +146,11 @@ The top contains:
   domain;
 * one reset synchronizer for each clock domain.
 
+A pipe's enable is the stream's ``CTRL.ENABLE`` held high while the stream's command slice holds a command
+or can still take one, so every command taken before a disable reaches the pipe, and the pipe reports idle
+only once it has served them. The configuration lock and ``STATUS.IDLE`` therefore wait for the commands in
+the slice too.
+
 Each pipe's misses enter a 4-entry queue. The arbiter grants one miss a cycle, round robin from the pipe
 after the last one granted, while the 6-entry AR queue has a free entry. The address is formed in three
 register stages, so a grant reaches ``ARVALID`` five cycles later. The read data is registered once at the
@@ -183,9 +188,15 @@ Clocks and resets
 
 ASAP7 scan flops have no asynchronous reset, so every functional register uses a synchronous reset from its
 domain's reset synchronizer. The synchronizer output asserts as soon as its reset input asserts, and is
-released two edges after the input is released. It gates every handshake output (``cmd_ready``,
+released two edges after the input is released, or three when its first stage resolves late. It gates every handshake output (``cmd_ready``,
 ``pred_valid``, ``axi_arvalid``, ``axi_rready``) so that no port offers or accepts a transfer from the moment
 its reset asserts. In ``test_mode`` the synchronizer is bypassed.
+
+The AHB-Lite slave can take an access in the first ``hclk`` cycle after ``hresetn`` rises, while its
+synchronized reset is still low. It then holds off that reset for the two ``hclk`` edges after the one that
+took the access, which covers a synchronizer whose first stage resolves late, so the access is served
+normally. The hold-off lasts only while ``hresetn`` itself is high, so a reset that asserts again takes
+effect at once.
 
 ``rst_n`` alone resets the whole core domain, including the AXI master and every pipe. ``hresetn`` alone
 resets only the AHB-Lite side, and the streams keep running on their configuration.
@@ -194,7 +205,10 @@ A register access crosses from ``hclk`` to ``clk`` as a request toggle, and retu
 toggle, each through a two-stage synchronizer. The request word is held on the bus side until the
 acknowledge returns, and has no reset. No reset, of either domain or of both in any order, can make the
 core execute a request twice or execute one that the bus side did not start. While the core is in reset it
-follows the request toggle without executing anything and answers each request with an error. It reports
+follows the request toggle without executing anything and answers each request with an error. The core
+changes its error flag only on a ``clk`` edge that changes the acknowledge, so the flag is stable from the
+toggle until the bus side has taken the response, and the bus side reads every answer as an error while
+``core_up`` is low, because a start that its clear swallows gets no acknowledge. It reports
 itself down to the bus side, which then clears its toggle, and after its release it keeps following until
 the bus side has closed the clear and kept it closed for 64 ``clk`` cycles. ``hresetn`` never changes the
 toggle or the request word. How the port answers an access while the core is not up is described in

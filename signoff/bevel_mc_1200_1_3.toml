@@ -166,12 +166,12 @@ except = [
 reason = "the registers whose next state the patch changes (the register port's state and response, the request word and toggle that the port's start loads, and the crossing's error flag) and the pipes' enable pins take new cones, and the gates that fed only their old inputs are removed; the new register is a scan flop on a leaf of the hclk tree at the end of chain 36; every other cell, its place and every clock sink of the grade's signed-off top stay"
 
 # ECO size, a little above the ECO's figures
-# The ECO added 380 cells (261 gates of the new cones, a flop, the buffers that keep far new loads off the
-# released nets, and the repair's buffers), removed 190 and rerouted 664 nets, neighbours that the router
-# moved included. The bars leave about 7%.
+# The ECO added 473 cells (261 gates of the new cones, a flop, 38 buffers that keep far new loads off the
+# released nets, and the repairs' buffers, 93 of them from the repair on the global route), removed 190 and
+# rerouted 757 nets, neighbours that the router moved included. The bars leave about 7%.
 [[goal]]
 figure = "cells_added"
-max = 405
+max = 505
 
 [[goal]]
 figure = "cells_removed"
@@ -179,7 +179,7 @@ max = 205
 
 [[goal]]
 figure = "nets_rerouted"
-max = 710
+max = 810
 
 # Bump sites on M9, 40 um apart on each rail
 [power]

@@ -171,12 +171,12 @@ except = [
 reason = "the registers whose next state the patch changes (the register port's state and response, the request word and toggle that the port's start loads, and the crossing's error flag) and the pipes' enable pins take new cones, and the gates that fed only their old inputs are removed; the new register is a scan flop on a leaf of the hclk tree at the end of chain 36; every other cell, its place and every clock sink of release 1.1 stay"
 
 # ECO size, a little above the ECO's figures
-# The ECO added 405 cells (279 gates of the new cones, a flop, 45 buffers that keep far new loads off the
-# released nets, and the repair's buffers), removed 234 and rerouted 628 nets, neighbours that the router
-# moved included. The bars leave about 7%.
+# The ECO added 540 cells (279 gates of the new cones, a flop, 45 buffers that keep far new loads off the
+# released nets, and the repairs' buffers, 135 of them from the repair on the global route), removed 234 and
+# rerouted 763 nets, neighbours that the router moved included. The bars leave about 7%.
 [[goal]]
 figure = "cells_added"
-max = 435
+max = 580
 
 [[goal]]
 figure = "cells_removed"
@@ -184,7 +184,7 @@ max = 250
 
 [[goal]]
 figure = "nets_rerouted"
-max = 675
+max = 815
 
 # Bump sites on M9, 40 um apart on each rail
 [power]

@@ -475,6 +475,17 @@ repair_design -slew_margin 20 -cap_margin 20
 # stage. The margin covers the gap between placement estimates and extraction, which those runs measured at
 # up to 80 ps on these wires, and no cell moves until it is placed with the others below.
 repair_timing -setup -setup_margin 80 -skip_pin_swap -skip_remap -skip_cell_moves
+place_new_cells
+
+# Repair slew and load again on the global route of the new nets
+# Placement estimates take no wire for a net whose straight line crosses a partition, so a long new net can
+# pass both repairs unseen: an INVx1 ended 150 um from its load, across a partition (0.385 ns against
+# 0.32 ns at SS in R9's sign-off run). The new nets are routed globally first, and this repair reads those
+# routes and then opens the incremental route again for its own edits.
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use $small_buffers
 unset_dont_touch $kept_nets
 unset_dont_touch $kept_cells
@@ -550,6 +561,7 @@ report_checks -path_delay min -scenes fast -through [get_pins -of_objects [get_c
     -format end -group_path_count 10
 report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_cells eco13_cell_*]] \
     -format end -group_path_count 10
+report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_tns -digits 2

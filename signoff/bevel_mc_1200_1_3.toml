@@ -167,8 +167,9 @@ reason = "the registers whose next state the patch changes (the register port's 
 
 # ECO size, a little above the ECO's figures
 # The ECO added 473 cells (261 gates of the new cones, a flop, 38 buffers that keep far new loads off the
-# released nets, and the repairs' buffers, 93 of them from the repair on the global route), removed 190 and
-# rerouted 757 nets, neighbours that the router moved included. The bars leave about 7%.
+# released nets, and the repairs' buffers, 93 of them from the repair on the global route) and removed 190.
+# It routed 757 nets again, and sign-off counts 1,376 whose wires changed, neighbours that the router moved
+# included (run SG1). The bars leave about 7%.
 [[goal]]
 figure = "cells_added"
 max = 505
@@ -179,7 +180,7 @@ max = 205
 
 [[goal]]
 figure = "nets_rerouted"
-max = 810
+max = 1475
 
 # Bump sites on M9, 40 um apart on each rail
 [power]

@@ -172,8 +172,9 @@ reason = "the registers whose next state the patch changes (the register port's 
 
 # ECO size, a little above the ECO's figures
 # The ECO added 540 cells (279 gates of the new cones, a flop, 45 buffers that keep far new loads off the
-# released nets, and the repairs' buffers, 135 of them from the repair on the global route), removed 234 and
-# rerouted 763 nets, neighbours that the router moved included. The bars leave about 7%.
+# released nets, and the repairs' buffers, 135 of them from the repair on the global route) and removed 234.
+# It routed 763 nets again, and sign-off counts 1,246 whose wires changed, neighbours that the router moved
+# included (run S1). The bars leave about 7%.
 [[goal]]
 figure = "cells_added"
 max = 580
@@ -184,7 +185,7 @@ max = 250
 
 [[goal]]
 figure = "nets_rerouted"
-max = 815
+max = 1335
 
 # Bump sites on M9, 40 um apart on each rail
 [power]

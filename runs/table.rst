@@ -532,3 +532,27 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - 49,227
      - 193,624 (die)
      - release 1.2, release run
+   * - S1
+     - ``bevel_mc_1_3``
+     - release 1.3's ECO on release 1.1's top (layout R11), whole sign-off: 29 passed, ``goals`` failed on
+       nets rerouted (1,246 against a bar of 815), ``record`` an error (run without ``--record``)
+     - +36.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - -
+     - 0
+     - 47,939
+     - 193,624 (die)
+     - release 1.3 ECO
+   * - SG1
+     - ``bevel_mc_1200_1_3``
+     - release 1.3's ECO on the grade's top (layout RG6), whole sign-off: 29 passed, ``goals`` failed on
+       nets rerouted (1,376 against a bar of 810), ``record`` an error (run without ``--record``)
+     - +17.0 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - -
+     - 0
+     - -
+     - 193,624 (die)
+     - release 1.3 ECO

@@ -7,7 +7,8 @@ blocks, and run the HEVC 8-tap luma and 4-tap chroma interpolation filters at fo
 top level (`bevel_mc`) holds the stream register slices, the AXI4 read master shared by the pipes and the
 AHB-Lite register port. The design targets ASAP7 at 1.1 GHz. The pipe is hardened once as a partition and
 placed eight times. Release 1.2 adds a 1200 MHz grade of both levels (`mc_pipe_1200`, `bevel_mc_1200`),
-pin-compatible with release 1.1.
+pin-compatible with release 1.1. Release 1.3 mends three defects of the top's RTL on both current tops, as ECOs
+on their routed layouts (`bevel_mc_1_3` at 1.1 GHz, `bevel_mc_1200_1_3` in the grade).
 
 ![Routed top level: eight partitions in two rows, the west band of stream slices and the spine](doc/images/bevel_mc.png)
 
@@ -51,6 +52,10 @@ timing on their netlists and parasitics and the grade's own checks. The same cal
 | Withdrawn 256x128 shape | absent | absent; an instance stops the build | absent | absent | absent | absent | flow bad-input cases |
 
 ## Status
+
+Release 1.3 (`bevel_mc_1_3`, `bevel_mc_1200_1_3`) is not signed off: its ECO layouts and development sign-off
+runs exist, but no sign-off run has passed and the release run has not been made (section Release 1.3). The
+targets columns below are those of releases 1.0, 1.1 and 1.2.
 
 Release 1.2, the 1200 MHz grade, is signed off. One call of `make signoff` from a fresh clone at commit
 0bd8f54 with an empty `build/` ran to its end in 16,198 s and exited 0, and `make handoff` then exited 0 after
@@ -131,6 +136,47 @@ Open items:
 * The hand-off's timing and drop reports use the flow's extraction and the timer's default activity and
   read differently from sign-off's (release 1.1's top: drop 1.59% against 0.89%); sign-off's figures are the
   ones to judge.
+
+## Release 1.3
+
+Release 1.3 mends three defects in the top's RTL that releases 1.0, 1.1 and 1.2 share (release notes; design
+review, findings 22 to 24): a disable left up to two accepted commands in the top's command slice while
+`STATUS.IDLE` read 1, the crossing's error flag could change at a core reset while the bus side loaded its
+response, and an access in the first `hclk` cycle after `hresetn` could be lost when the bus reset
+synchronizer's first stage resolved late. The mends are `eco/rtl_1_3.patch` and the tests
+`eco/tb_1_3.patch`, which `make sources-1-3` applies after release 1.1's patches to a copy in
+`build/bevel_mc_1_3/src`; `make tests-1-3` shows each new test failing on release 1.1's sources and passing
+on release 1.3's. Both current tops take the mends as ECOs on their signed-off routed databases, release
+1.1's top by `make r13-layout` and the grade's top by `make grade-1-3-r13-layout`, with
+`flow/bevel_mc_1_3/eco.tcl`: every kept register stays in its instance, scan flop and chain place, the
+changed cones and the eight partitions' `cfg_enable` pins are driven again from the patched synthesis, the new
+register is a scan flop at the end of the `hclk` chain, and only the changed nets are routed again. Their
+sign-off configurations are `signoff/bevel_mc_1_3.toml` and `signoff/bevel_mc_1200_1_3.toml`, with the
+locked limits of their names and `[frozen]` tables against the layouts they start from. The partitions are
+unchanged. The ECOs, the causes found in their paths and their figures are in `runs/19_release_1_3_eco.rst`.
+
+![Release 1.3's ECO on release 1.1's top: cells added (red) and removed (blue outlines) over the kept layout](doc/images/bevel_mc_1_3_eco.png)
+
+The picture is drawn by `flow/bevel_mc_eco/image.py` (`make r13-image`) from the start and final DEF of layout
+R11; `doc/images/bevel_mc_1200_1_3_eco.png` is the grade's, from RG6. The new cells gather at the register
+port in the channel between pipes 6 and 5, at the command slices in the west band, beside the pipes'
+`cfg_enable` pins, and as buffers along the spine.
+
+Release 1.3 is not signed off. What stands, from the development build at commit a49ea60 and the goal bars
+of commit ee7c933 (run record Release 1.3's ECO):
+
+- Closed: the mends and their tests (`make tests-1-3` and `make benches-1-3` passed on the final patches, each
+  new test failing on release 1.1's sources); the ECO layouts R11 and RG6; four-state, SLVT share, floorplan and
+  scan shift on both new tops.
+- Development sign-off runs S1 (`bevel_mc_1_3`: setup +36.6 ps, hold +9.1 ps, drop 0.89%, DRC 0) and SG1
+  (`bevel_mc_1200_1_3`: setup +17.0 ps, hold +8.9 ps) passed 29 checks each and failed `goals` on nets
+  rerouted, whose bars counted only the nets the ECO routed; the bars now follow sign-off's count. Their
+  `record` check waits for a run with `--record`. No sign-off run has been made since. Figures on paths through
+  the SRAMs are estimates (typical-only model).
+- Open: a passing sign-off run of either new top; flat timing across both levels and the equivalence of each
+  final netlist with the patched RTL (its one attempt ran out of budget on a loaded machine, INCONCLUSIVE);
+  the release run (one `make signoff` and `make handoff` from a fresh clone), which takes more than six hours;
+  `flow/bevel_mc_1_3/eco.tcl` repeats parts of release 1.1's frozen ECO script.
 
 ## Release 1.2
 
@@ -250,7 +296,7 @@ whose design files are the release's.
 | [doc/bank_map.rst](doc/bank_map.rst) | map of the old cache banks to the new macros |
 | [doc/pin_order/](doc/pin_order/) | the pin order of each level, written by `make pin-order` |
 | [doc/design_review.rst](doc/design_review.rst) | the reviews, with the test or run that covers each finding |
-| [doc/release_notes.rst](doc/release_notes.rst) | what release 1.2 and release 1.1 change, and release 1.0's behaviour |
+| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.3, 1.2 and 1.1 change, and release 1.0's behaviour |
 | [doc/verification.rst](doc/verification.rst) | reference model, protocol models and testbenches |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which tool runs each step |
@@ -266,8 +312,8 @@ can be a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing in three lanes side by side (the test command; `.ci/run` calls it) |
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, the own checks of both releases, then the 1200 MHz grade: both levels' layouts, the runs of `mc_pipe_1200` and `bevel_mc_1200` and the grade's own checks (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only the ECO's, `GRADE_SIGNOFF_RECORD=--record` only the grade's) |
-| `make handoff` | the hand-off of both levels, of release 1.1's top and of the grade's two levels from the signed-off layouts, listed below (`make handoff-pipe`, `handoff-top`, `handoff-eco` and `handoff-grade` make one release's) |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, the own checks of both releases, then the 1200 MHz grade: both levels' layouts, the runs of `mc_pipe_1200` and `bevel_mc_1200` and the grade's own checks, then release 1.3: the ECOs on both tops, the runs of `bevel_mc_1_3` and `bevel_mc_1200_1_3` side by side and their own checks (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only release 1.1's, `GRADE_SIGNOFF_RECORD=--record` only the grade's, `R13_SIGNOFF_RECORD=--record` only release 1.3's) |
+| `make handoff` | the hand-off of both levels, of release 1.1's top, of the grade's two levels and of release 1.3's two tops from the signed-off layouts, listed below (`make handoff-pipe`, `handoff-top`, `handoff-eco`, `handoff-grade`, `handoff-r13` and `handoff-grade-1-3` make one release's) |
 | `make pin-order` | the committed pin order files written again from the routed layouts |
 | `make pipe-route`, `make pipe-gds`, `make pipe-views` | the partition from RTL to a routed database, its GDS and its LEF and Liberty views |
 | `make top-place`, `make top-cts`, `make top-grt` | the top level through placement, clock tree and global route |
@@ -282,6 +328,9 @@ can be a link to a cache folder.
 | `make grade-TARGET` | any target of the two levels above for the 1200 MHz grade, such as `grade-pipe-route`, `grade-pipe-views`, `grade-top-final`, `grade-top-eco` |
 | `make signoff-grade-checks`, `make check-floorplan-1200` | the grade's own checks, and its floorplan against release 1.0's outlines, pins and pin orders |
 | `make handshake-bench-1200`, `make port-bench-1200` | the crossing and register port benches on the grade's sources at 833 ps with `hclk` at 2.5 and 13.635 ns (and `handshake-bench-short-1200`, `port-bench-fault-1200` on bad inputs) |
+| `make sources-1-3`, `make tests-1-3`, `make benches-1-3` | release 1.3: the patched copies, each new test failing on release 1.1's sources and passing on release 1.3's, and the crossing and port benches with their bad inputs on release 1.3 at both grades' clocks |
+| `make r13-layout`, `make r13-gds`, `make r13-equivalence-final`, `make r13-image` | release 1.3's ECO on release 1.1's top, its GDS, the equivalence of its netlist with the patched RTL, and the picture of the patch (`make grade-1-3-TARGET` makes each for the grade's top) |
+| `make signoff-1-3-checks`, `make signoff-grade-1-3-checks` | the own checks of both tops of release 1.3 |
 
 `make handoff` writes, for each level into `build/handoff/mc_pipe` and `build/handoff/bevel_mc`: the
 routed database (`.odb`) and DEF, the GDS, the LEF abstract, Liberty at SS, TT and FF (a session a
@@ -300,6 +349,11 @@ equal `doc/pin_order/bevel_mc.pin_order` in every line but the first, which name
 The grade's two levels get the same files and reports in `build/handoff/grade_1200/mc_pipe` and
 `build/handoff/grade_1200/bevel_mc`, under release 1.0's names. Their manifests name the release, and each pin
 order must equal the committed one in every line but the first, which names the database.
+
+Release 1.3's two tops get the same files and reports in `build/handoff/bevel_mc_1_3` (with the partition of
+`build/handoff/mc_pipe`) and `build/handoff/grade_1200_1_3/bevel_mc` (with the grade's partition of
+`build/handoff/grade_1200/mc_pipe`), under the module's name. Their manifests name the release and the top it
+was made on, and each pin order must equal `doc/pin_order/bevel_mc.pin_order` in every line but the first.
 
 Every stage depends on the content of its inputs, not their dates, so a stage is redone only when a file
 that it reads has changed.

@@ -56,6 +56,8 @@ timing on their netlists and parasitics and the grade's own checks. The same cal
 Release 1.3 (`bevel_mc_1_3`, `bevel_mc_1200_1_3`) is not signed off: its ECO layouts and development sign-off
 runs exist, but no sign-off run has passed and the release run has not been made (section Release 1.3). The
 targets columns below are those of releases 1.0, 1.1 and 1.2.
+`make ci`, with the lock, design, bench and early sign-off steps of both new configurations, passed through
+`.ci/run` in a fresh clone of commit ee7c933 with an empty `HOME`: 36 steps in 871 s.
 
 Release 1.2, the 1200 MHz grade, is signed off. One call of `make signoff` from a fresh clone at commit
 0bd8f54 with an empty `build/` ran to its end in 16,198 s and exited 0, and `make handoff` then exited 0 after

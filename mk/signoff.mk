@@ -161,6 +161,32 @@ signoff-1-3-all-checks:
 	$(MAKE) benches-1-3 || status=1; \
 	exit $$status
 
+# Release 1.3 alone: the layouts that its two ECOs start from, the two partitions' runs that the tops' level
+# checks and flat timing read, the ECOs, both tops' runs side by side and release 1.3's own checks. The runs of
+# releases 1.0, 1.1 and 1.2 stay in make signoff. Each grade layout goes in a make of its own, one after the
+# other, so that no two makes build one flow's files at once. The layouts and the partitions' runs go three
+# side by side (6 jobs and twice 8 threads), which oversubscribes the cores by half for about an hour.
+signoff-1-3-grade-pipe-layout:
+	$(MAKE) grade-pipe-gds
+	$(MAKE) grade-pipe-views
+
+signoff-1-3-grade-top-layout:
+	$(MAKE) grade-top-final
+	$(MAKE) grade-top-eco
+
+signoff-1-3-top-layout:
+	$(MAKE) r13-layout r13-gds
+
+signoff-1-3:
+	$(MAKE) pipe-gds pipe-views eco-sources sources-1-3
+	$(MAKE) -j 3 signoff-pipe-run signoff-eco-layout signoff-1-3-grade-pipe-layout
+	$(MAKE) -j 3 signoff-grade-pipe-run signoff-1-3-grade-top-layout signoff-1-3-top-layout
+	$(MAKE) signoff-1-3-layout
+	status=0; \
+	$(MAKE) -j 2 signoff-1-3-pair-run signoff-grade-1-3-pair-run || status=1; \
+	$(MAKE) signoff-1-3-all-checks || status=1; \
+	exit $$status
+
 signoff:
 	$(MAKE) pipe-gds pipe-views
 	$(MAKE) -j 2 signoff-pipe-run signoff-eco-layout
@@ -177,4 +203,5 @@ signoff:
 	signoff-eco signoff-top-pair-run signoff-eco-pair-run signoff-eco-checks check-floorplan-eco \
 	signoff-grade-checks check-floorplan-1200 signoff-grade-layout signoff-grade-pipe-run signoff-grade-top-eco \
 	signoff-grade-top-run signoff-release-checks signoff-1-3-layout signoff-1-3-pair-run signoff-grade-1-3-pair-run \
-	signoff-1-3-all-checks
+	signoff-1-3-all-checks signoff-1-3 signoff-1-3-grade-pipe-layout signoff-1-3-grade-top-layout \
+	signoff-1-3-top-layout

@@ -154,6 +154,17 @@ signoff-1-3-pair-run:
 signoff-grade-1-3-pair-run:
 	signoff run signoff/bevel_mc_1200_1_3.toml -j $(SIGNOFF_PAIR_JOBS) $(R13_SIGNOFF_RECORD)
 
+# The grade's run of release 1.3 starts SIGNOFF_PAIR_STAGGER seconds after release 1.3's other run. Started
+# together, the two runs meet their peaks together in their first half hour: each run's own process holds
+# about 10 GB, beside equivalence proofs and routing checks of up to 6 GB each. In the call at commit cb79b4d
+# the pair filled the machine's 47 GB six minutes in, and the kernel ended the run of bevel_mc_1_3. Run
+# again 35 minutes later, when the grade's run was in its deck check, it held at most 40 GB beside it.
+SIGNOFF_PAIR_STAGGER = 1800
+
+signoff-grade-1-3-pair-run-later:
+	sleep $(SIGNOFF_PAIR_STAGGER)
+	$(MAKE) signoff-grade-1-3-pair-run
+
 signoff-1-3-all-checks:
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-1-3-checks tests-1-3 || status=1; \
@@ -183,7 +194,7 @@ signoff-1-3:
 	$(MAKE) -j 3 signoff-grade-pipe-run signoff-1-3-grade-top-layout signoff-1-3-top-layout
 	$(MAKE) signoff-1-3-layout
 	status=0; \
-	$(MAKE) -j 2 signoff-1-3-pair-run signoff-grade-1-3-pair-run || status=1; \
+	$(MAKE) -j 2 signoff-1-3-pair-run signoff-grade-1-3-pair-run-later || status=1; \
 	$(MAKE) signoff-1-3-all-checks || status=1; \
 	exit $$status
 
@@ -196,12 +207,12 @@ signoff:
 	$(MAKE) -j 2 signoff-grade-pipe-run signoff-grade-top-eco && \
 	    $(MAKE) -j 2 signoff-grade-top-run signoff-1-3-layout || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-grade-checks || status=1; \
-	$(MAKE) -j 2 signoff-1-3-pair-run signoff-grade-1-3-pair-run || status=1; \
+	$(MAKE) -j 2 signoff-1-3-pair-run signoff-grade-1-3-pair-run-later || status=1; \
 	$(MAKE) signoff-1-3-all-checks || status=1; \
 	exit $$status
 .PHONY: signoff signoff-pipe signoff-pipe-run signoff-top signoff-top-layout signoff-checks signoff-eco-layout \
 	signoff-eco signoff-top-pair-run signoff-eco-pair-run signoff-eco-checks check-floorplan-eco \
 	signoff-grade-checks check-floorplan-1200 signoff-grade-layout signoff-grade-pipe-run signoff-grade-top-eco \
 	signoff-grade-top-run signoff-release-checks signoff-1-3-layout signoff-1-3-pair-run signoff-grade-1-3-pair-run \
-	signoff-1-3-all-checks signoff-1-3 signoff-1-3-grade-pipe-layout signoff-1-3-grade-top-layout \
+	signoff-grade-1-3-pair-run-later signoff-1-3-all-checks signoff-1-3 signoff-1-3-grade-pipe-layout signoff-1-3-grade-top-layout \
 	signoff-1-3-top-layout

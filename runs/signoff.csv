@@ -33,6 +33,42 @@ bevel_mc_1200,setup_slack_ns,0.01751
 bevel_mc_1200,synth_cells,31327
 bevel_mc_1200,timed_endpoints,36876
 bevel_mc_1200,wire_length_um,812231
+bevel_mc_1200_1_3,bench_held_wait_max_hclk_13635ps,14
+bevel_mc_1200_1_3,bench_held_wait_max_hclk_2500ps,32
+bevel_mc_1200_1_3,bench_hit_lane_pct,100
+bevel_mc_1200_1_3,bench_hit_latency_alignment_max,21
+bevel_mc_1200_1_3,bench_hit_latency_cycles,21
+bevel_mc_1200_1_3,cell_area_um2,7132.27
+bevel_mc_1200_1_3,core_area_um2,191682
+bevel_mc_1200_1_3,die_area_um2,193624
+bevel_mc_1200_1_3,excepted_endpoints,28600
+bevel_mc_1200_1_3,exceptions,18
+bevel_mc_1200_1_3,hold_slack_ns,0.008887
+bevel_mc_1200_1_3,max_delays_ns,13.333
+bevel_mc_1200_1_3,period_ns,0.833
+bevel_mc_1200_1_3,power_mw,397.619
+bevel_mc_1200_1_3,setup_slack_ns,0.017034
+bevel_mc_1200_1_3,synth_cells,31096
+bevel_mc_1200_1_3,timed_endpoints,36884
+bevel_mc_1200_1_3,wire_length_um,823651
+bevel_mc_1_3,bench_held_wait_max_nominal,34
+bevel_mc_1_3,bench_held_wait_max_slowest,14
+bevel_mc_1_3,bench_hit_lane_pct,100
+bevel_mc_1_3,bench_hit_latency_alignment_max,21
+bevel_mc_1_3,bench_hit_latency_cycles,21
+bevel_mc_1_3,cell_area_um2,6972.07
+bevel_mc_1_3,core_area_um2,191682
+bevel_mc_1_3,die_area_um2,193624
+bevel_mc_1_3,excepted_endpoints,28596
+bevel_mc_1_3,exceptions,18
+bevel_mc_1_3,hold_slack_ns,0.009145
+bevel_mc_1_3,max_delays_ns,13.409
+bevel_mc_1_3,period_ns,0.909
+bevel_mc_1_3,power_mw,374.443
+bevel_mc_1_3,setup_slack_ns,0.036632
+bevel_mc_1_3,synth_cells,30982
+bevel_mc_1_3,timed_endpoints,36846
+bevel_mc_1_3,wire_length_um,807335
 bevel_mc_eco,bench_held_wait_max_nominal,34
 bevel_mc_eco,bench_held_wait_max_slowest,14
 bevel_mc_eco,bench_hit_lane_pct,100

@@ -556,3 +556,63 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - -
      - 193,624 (die)
      - release 1.3 ECO
+   * - P10
+     - ``mc_pipe``
+     - ``make signoff-1-3`` from a clean clone at cb79b4d: the partition from empty folders, whole sign-off
+       SIGNOFF PASS, lock and record pass; figures equal to P9's
+     - +36.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 45,717
+     - 17,782 (die)
+     - release 1.3 sign-off
+   * - PG6
+     - ``mc_pipe_1200``
+     - same call: the grade partition, whole sign-off SIGNOFF PASS, lock and record pass; figures equal to
+       PG5's
+     - +13.3 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 45,265
+     - 17,782 (die)
+     - release 1.3 sign-off
+   * - S2
+     - ``bevel_mc_1_3``
+     - same call: release 1.3's ECO on release 1.1's top (540 cells added, 234 removed, as R11), whole
+       sign-off beside SG2; ended by the kernel's OOM killer six minutes in, no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 193,624 (die)
+     - release 1.3 sign-off
+   * - SG2
+     - ``bevel_mc_1200_1_3``
+     - same call: release 1.3's ECO on the grade's top (473 added, 190 removed, as RG6), whole sign-off
+       SIGNOFF PASS with lock, frozen, goals, levels and drc; figures written to the clone's record
+     - +17.0 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - -
+     - 0
+     - 49,510
+     - 193,624 (die)
+     - release 1.3 sign-off
+   * - S3
+     - ``bevel_mc_1_3``
+     - same clone, S2's layout: the run's command again, alone beside SG2's deck check; whole sign-off
+       SIGNOFF PASS with lock, frozen, goals, levels and drc; figures written to the clone's record
+     - +36.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - -
+     - 0
+     - 47,939
+     - 193,624 (die)
+     - release 1.3 sign-off

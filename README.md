@@ -27,35 +27,48 @@ macros and power figures rest on the macro's typical-only model and are estimate
 come from release 1.2's release run, one call of `make signoff` from a fresh clone at commit 0bd8f54 with an
 empty `build/` (`runs/18_release_1_2.rst`): the grade partition's run PG5, the grade top's run TG5, flat
 timing on their netlists and parasitics and the grade's own checks. The same call signed off releases 1.0 and
-1.1 again (P9, T20, E4) with every figure equal to the columns' runs P7, T18 and E2.
+1.1 again (P9, T20, E4) with every figure equal to the columns' runs P7, T18 and E2. The two columns of release 1.3 come from
+one call of `make signoff-1-3` from a fresh clone at commit cb79b4d with an empty `build/`
+(`runs/20_release_1_3_signoff.rst`): the runs S3 (`bevel_mc_1_3`) and SG2 (`bevel_mc_1200_1_3`), flat timing
+on their netlists and parasitics and release 1.3's own checks. That call is not release 1.3's release run
+(section Status).
 
-| Target | Limit | Partition `mc_pipe` (P7) | Top `bevel_mc`, release 1.0 (T18) | Top, release 1.1 (E2) | Partition `mc_pipe_1200`, 1200 MHz grade (PG5) | Top `bevel_mc_1200`, 1200 MHz grade (TG5) | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock at SS with OCV, setup | 909 ps (833 ps for the grade), slack >= 0 | +36.0 ps | +36.6 ps; flat +36.6 ps (top), +38.6 ps (partitions), +136.1 ps (across) | +36.6 ps; flat +36.6 / +38.6 / +136.1 ps | +13.3 ps at 833 ps | +17.5 ps at 833 ps; flat +17.5 ps (top), +28.0 ps (partitions), +62.4 ps (across) | sign-off; flat timing |
-| Hold at FF | slack >= 0 | +4.8 ps | +10.1 ps; flat +10.1 / +4.8 / +30.6 ps | +10.1 ps; flat +10.1 / +4.8 / +30.4 ps | +6.6 ps | +10.1 ps; flat +10.1 / +6.6 / +26.4 ps | sign-off; flat timing |
-| Hit latency | at most 23 cycles | 19 at the partition port | 21, and 21 at each of the 16 alignments | 21, and 21 at each alignment |  | 21, and 21 at each alignment | `workload`, `alignments` runs |
-| Samples per lane and cycle on hits | at least 100% | 100% | 100% | 100% |  | 100% | `workload` run |
-| Clock insertion, port to every flop and macro | at most 600 ps | 185 ps mean inside the partition | flat at SS: 343 to 441 ps with derates, 361 to 420 ps without | flat at SS: 343.5 to 441.5 ps with derates, 361.5 to 420.5 ps without | 188 ps mean inside the partition | flat at SS: 349 to 443 ps with derates, 367 to 422 ps without | sign-off; flat timing |
-| Clock skew | at most 100 ps | 14.3 ps | flat spread at SS 98.0 ps with derates (58.9 without), 78.0 and 72.0 ps at TT and FF; 24.2 ps among the top's own registers | flat spread at SS 98.0 ps with derates (58.9 without), 78.1 and 72.0 ps at TT and FF; 24.3 ps among the top's own registers | 16.5 ps | flat spread at SS 94.0 ps with derates (54.6 without), 75.7 and 69.7 ps at TT and FF | sign-off; flat timing |
-| SLVT share | at most 35% | 9.3% | 29.1% of the top's own cells, 11.6% of the whole design | 29.1% of the top's own cells, 11.6% of the whole design | 14.9% | 28.7% of the top's own cells, 16.6% of the whole design | own check |
-| Partition utilization | 53% | 51.5% of the core less macros (placed) | | | 51.5% (53% +- 3%) |  | own check |
-| Channels between partitions | at most 10 um | | 9.94 um | 9.94 um |  | 9.94 um | own check |
-| Outline | goals 17,800 um2 (partition), 194,300 um2 (top), about 2:1 | 139.5 x 127.4 um, 17,782 um2 | 620.4 x 312.1 um, 193,624 um2, 1.99:1 | the same, held by `frozen` | release 1.0's, 139.5 x 127.4 um | release 1.0's, 620.4 x 312.1 um; pins and pin orders equal | sign-off `goals`, `frozen` |
-| Static IR drop | 1.0% (partition), 2.0% (top) | 0.19% (1.3 mV) | 0.89% (6.2 mV) | 0.89% (6.2 mV) | 0.25% (1.7 mV) | 1.01% (7.1 mV) | sign-off |
-| Routing layers | M1 to M6 (partition), M7 (top) | M2 to M6 | M2 to M7 | M2 to M7 | M2 to M6 | M2 to M7 | sign-off |
-| Cells | 52,000 (partition), 24,000 (top), synthesis at most 1.5 times | 40,009 synthesized, 45,717 placed | 30,757 synthesized, 47,537 placed | 31,114 synthesized, 47,633 placed | 39,770 synthesized, 45,265 placed | 31,327 synthesized, 49,227 placed | sign-off |
-| ECO size | goals of release 1.1 | | | 270 cells added (at most 290), 174 removed (at most 185), 710 nets rerouted (at most 760) |  |  | sign-off `frozen`, `goals` |
-| Register port: held wait, ERROR wait | at most 13 + floor(76 T<sub>clk</sub>/T<sub>hclk</sub>): 40 and 18 wait states at `hclk` 2.5 and 13.635 ns; ERROR after 8 | | | largest seen 34 and 14; ERROR after 8 in every asserted case |  | at 833 ps: bounds 38 and 17 wait states at `hclk` 2.5 and 13.635 ns; largest seen 32 and 14; ERROR after 8 | `reset_access` runs, `port-bench-eco` |
-| Power, workload run (estimate) | | 44.0 mW, of it 26.5 mW the macros | 374.4 mW, of it 351.9 mW the macros | 374.4 mW, of it 351.9 mW the macros | 46.6 mW, of it 27.6 mW the macros | 397.6 mW, of it 372.8 mW the macros | sign-off |
-| Coverage, lines / branches | | 99.4% / 99.3% | 99.5% / 99.2% | 99.5% / 99.2% | 99.4% / 99.3% | 99.5% / 99.2% | sign-off |
-| Mutants killed, all / control | | 100% / 95% | 93.3% / 85.0% | 93.3% / 85.0% | 100% / 95% | 93.3% / 85.0% | sign-off |
-| Withdrawn 256x128 shape | absent | absent; an instance stops the build | absent | absent | absent | absent | flow bad-input cases |
+| Target | Limit | Partition `mc_pipe` (P7) | Top `bevel_mc`, release 1.0 (T18) | Top, release 1.1 (E2) | Partition `mc_pipe_1200`, 1200 MHz grade (PG5) | Top `bevel_mc_1200`, 1200 MHz grade (TG5) | Top, release 1.3 (S3) | Grade top, release 1.3 (SG2) | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock at SS with OCV, setup | 909 ps (833 ps for the grade), slack >= 0 | +36.0 ps | +36.6 ps; flat +36.6 ps (top), +38.6 ps (partitions), +136.1 ps (across) | +36.6 ps; flat +36.6 / +38.6 / +136.1 ps | +13.3 ps at 833 ps | +17.5 ps at 833 ps; flat +17.5 ps (top), +28.0 ps (partitions), +62.4 ps (across) | +36.6 ps; flat +36.6 / +38.6 / +136.0 ps | +17.0 ps at 833 ps; flat +17.0 ps (top), +28.0 ps (partitions), +62.0 ps (across) | sign-off; flat timing |
+| Hold at FF | slack >= 0 | +4.8 ps | +10.1 ps; flat +10.1 / +4.8 / +30.6 ps | +10.1 ps; flat +10.1 / +4.8 / +30.4 ps | +6.6 ps | +10.1 ps; flat +10.1 / +6.6 / +26.4 ps | +9.1 ps; flat +9.1 / +4.8 / +30.6 ps | +8.9 ps; flat +8.9 / +6.6 / +26.3 ps | sign-off; flat timing |
+| Hit latency | at most 23 cycles | 19 at the partition port | 21, and 21 at each of the 16 alignments | 21, and 21 at each alignment |  | 21, and 21 at each alignment | 21, and 21 at each alignment | 21, and 21 at each alignment | `workload`, `alignments` runs |
+| Samples per lane and cycle on hits | at least 100% | 100% | 100% | 100% |  | 100% | 100% | 100% | `workload` run |
+| Clock insertion, port to every flop and macro | at most 600 ps | 185 ps mean inside the partition | flat at SS: 343 to 441 ps with derates, 361 to 420 ps without | flat at SS: 343.5 to 441.5 ps with derates, 361.5 to 420.5 ps without | 188 ps mean inside the partition | flat at SS: 349 to 443 ps with derates, 367 to 422 ps without | flat at SS: 344.0 to 442.1 ps with derates, 362.1 to 421.0 ps without | flat at SS: 349.9 to 444.1 ps with derates, 368.3 to 423.0 ps without | sign-off; flat timing |
+| Clock skew | at most 100 ps | 14.3 ps | flat spread at SS 98.0 ps with derates (58.9 without), 78.0 and 72.0 ps at TT and FF; 24.2 ps among the top's own registers | flat spread at SS 98.0 ps with derates (58.9 without), 78.1 and 72.0 ps at TT and FF; 24.3 ps among the top's own registers | 16.5 ps | flat spread at SS 94.0 ps with derates (54.6 without), 75.7 and 69.7 ps at TT and FF | flat spread at SS 98.1 ps with derates (59.0 without), 78.1 and 72.0 ps at TT and FF; 24.3 ps among the top's own registers | flat spread at SS 94.2 ps with derates (54.7 without), 75.8 and 69.9 ps at TT and FF; 28.4 ps among the top's own registers | sign-off; flat timing |
+| SLVT share | at most 35% | 9.3% | 29.1% of the top's own cells, 11.6% of the whole design | 29.1% of the top's own cells, 11.6% of the whole design | 14.9% | 28.7% of the top's own cells, 16.6% of the whole design | 29.22% of the top's own cells, 11.62% of the whole design | 28.59% of the top's own cells, 16.55% of the whole design | own check |
+| Partition utilization | 53% | 51.5% of the core less macros (placed) | | | 51.5% (53% +- 3%) |  |  |  | own check |
+| Channels between partitions | at most 10 um | | 9.94 um | 9.94 um |  | 9.94 um | 9.94 um | 9.94 um | own check |
+| Outline | goals 17,800 um2 (partition), 194,300 um2 (top), about 2:1 | 139.5 x 127.4 um, 17,782 um2 | 620.4 x 312.1 um, 193,624 um2, 1.99:1 | the same, held by `frozen` | release 1.0's, 139.5 x 127.4 um | release 1.0's, 620.4 x 312.1 um; pins and pin orders equal | release 1.1's, held by `frozen` | the grade's, held by `frozen` | sign-off `goals`, `frozen` |
+| Static IR drop | 1.0% (partition), 2.0% (top) | 0.19% (1.3 mV) | 0.89% (6.2 mV) | 0.89% (6.2 mV) | 0.25% (1.7 mV) | 1.01% (7.1 mV) | 0.89% (6.2 mV) | 1.01% (7.1 mV) | sign-off |
+| Routing layers | M1 to M6 (partition), M7 (top) | M2 to M6 | M2 to M7 | M2 to M7 | M2 to M6 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off |
+| Cells | 52,000 (partition), 24,000 (top), synthesis at most 1.5 times | 40,009 synthesized, 45,717 placed | 30,757 synthesized, 47,537 placed | 31,114 synthesized, 47,633 placed | 39,770 synthesized, 45,265 placed | 31,327 synthesized, 49,227 placed | 30,982 synthesized, 47,939 placed | 31,096 synthesized, 49,510 placed | sign-off |
+| ECO size | goals of release 1.1 | | | 270 cells added (at most 290), 174 removed (at most 185), 710 nets rerouted (at most 760) |  |  | 540 cells added (at most 580), 234 removed (at most 250), 1,246 nets rerouted (at most 1,335) | 473 cells added (at most 505), 190 removed (at most 205), 1,376 nets rerouted (at most 1,475) | sign-off `frozen`, `goals` |
+| Register port: held wait, ERROR wait | at most 13 + floor(76 T<sub>clk</sub>/T<sub>hclk</sub>): 40 and 18 wait states at `hclk` 2.5 and 13.635 ns; ERROR after 8 | | | largest seen 34 and 14; ERROR after 8 in every asserted case |  | at 833 ps: bounds 38 and 17 wait states at `hclk` 2.5 and 13.635 ns; largest seen 32 and 14; ERROR after 8 | bounds 41 and 18 wait states at `hclk` 2.5 and 13.635 ns; largest seen 36 and 14; ERROR after 8 | at 833 ps: bounds 38 and 17; largest seen 32 and 14; ERROR after 8 | `reset_access` runs, `port-bench-eco` |
+| Power, workload run (estimate) | | 44.0 mW, of it 26.5 mW the macros | 374.4 mW, of it 351.9 mW the macros | 374.4 mW, of it 351.9 mW the macros | 46.6 mW, of it 27.6 mW the macros | 397.6 mW, of it 372.8 mW the macros | 374.4 mW, of it 351.9 mW the macros | 397.6 mW, of it 372.8 mW the macros | sign-off |
+| Coverage, lines / branches | | 99.4% / 99.3% | 99.5% / 99.2% | 99.5% / 99.2% | 99.4% / 99.3% | 99.5% / 99.2% | 99.5% / 99.2% | 99.5% / 99.2% | sign-off |
+| Mutants killed, all / control | | 100% / 95% | 93.3% / 85.0% | 93.3% / 85.0% | 100% / 95% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0% | sign-off |
+| Withdrawn 256x128 shape | absent | absent; an instance stops the build | absent | absent | absent | absent | absent | absent | flow bad-input cases |
 
 ## Status
 
-Release 1.3 (`bevel_mc_1_3`, `bevel_mc_1200_1_3`) is not signed off: its ECO layouts and development sign-off
-runs exist, but no sign-off run has passed and the release run has not been made (section Release 1.3). The
-targets columns below are those of releases 1.0, 1.1 and 1.2.
+Release 1.3 (`bevel_mc_1_3`, `bevel_mc_1200_1_3`) is not released. Both new tops gave SIGNOFF PASS (30
+checks each, `lock`, `frozen`, `goals`, `levels` and `drc` included) from one call of `make signoff-1-3` in a
+fresh clone of commit cb79b4d with an empty `build/`, beside the partitions' runs P10 and PG6, which passed
+again (`runs/20_release_1_3_signoff.rst`). The kernel's out-of-memory killer ended the first run of
+`bevel_mc_1_3` (S2) when both top runs met their memory peaks at once; the call's make was then stopped and
+the run made again alone with the same command (S3), and commit 8c77b84 now starts the two runs 30 minutes
+apart. Each new test fails before the mend and passes after it, and scan shift, four-state, SLVT share,
+floorplan, flat timing and the crossing and port benches with their bad inputs passed on both tops. Open:
+the equivalence of each final netlist with the patched RTL ended INCONCLUSIVE on both tops (no answer within
+the budget, no difference shown); and release 1.3's release run, one `make signoff` beside releases 1.0, 1.1
+and 1.2 from a fresh clone, has not been made: it takes about seven hours on this machine. `make handoff` in
+the same clone exited 0 and its pin orders match the committed ones.
 `make ci`, with the lock, design, bench and early sign-off steps of both new configurations, passed through
 `.ci/run` in a fresh clone of commit ee7c933 with an empty `HOME`: 36 steps in 871 s.
 
@@ -93,6 +106,16 @@ through the patches in `eco/`. The partition's RTL is unchanged since the freeze
 
 Open items:
 
+* Release 1.3's own equivalence of each final netlist with the patched RTL ends INCONCLUSIVE on both tops
+  (section Release 1.3), and its release run has not been made.
+* `make signoff` still starts the runs of release 1.0's and release 1.1's tops together. They passed that way
+  in release 1.2's release run, but release 1.3's pair filled the machine's memory that way, so the same risk
+  stands for them.
+* The largest held wait seen on release 1.3 at the nominal clocks is 36 wait states, against its bound of 41
+  (`make benches-1-3`).
+* The grade's ECO of release 1.3 leaves the flow's own estimate of the partition's input at
+  `u_pipe2/cfg_enable` at -15.2 ps in the budget scene; sign-off times the partition's view and passes setup
+  at +17.0 ps.
 * Release 1.2's release run ran on a machine without the earlier builds, so its DEFs were compared with the
   earlier runs' only through their sign-off figures, which are all equal, and through the grade top's picture,
   which equals the committed one byte for byte; no byte-for-byte comparison of the DEFs was made.
@@ -160,24 +183,27 @@ unchanged. The ECOs, the causes found in their paths and their figures are in `r
 ![Release 1.3's ECO on release 1.1's top: cells added (red) and removed (blue outlines) over the kept layout](doc/images/bevel_mc_1_3_eco.png)
 
 The picture is drawn by `flow/bevel_mc_eco/image.py` (`make r13-image`) from the start and final DEF of layout
-R11; `doc/images/bevel_mc_1200_1_3_eco.png` is the grade's, from RG6. The new cells gather at the register
+R11; `doc/images/bevel_mc_1200_1_3_eco.png` is the grade's, from RG6. Both pictures drawn again from the final DEFs of the
+call of `make signoff-1-3` at commit cb79b4d equal the committed ones byte for byte. The new cells gather at the register
 port in the channel between pipes 6 and 5, at the command slices in the west band, beside the pipes'
 `cfg_enable` pins, and as buffers along the spine.
 
-Release 1.3 is not signed off. What stands, from the development build at commit a49ea60 and the goal bars
-of commit ee7c933 (run record Release 1.3's ECO):
+Both tops of release 1.3 have SIGNOFF PASS, but release 1.3 is not released: one own check is open and its
+release run has not been made. What stands, from the call of `make signoff-1-3` at commit cb79b4d (run record Sign-off of release 1.3 from a clean checkout):
 
-- Closed: the mends and their tests (`make tests-1-3` and `make benches-1-3` passed on the final patches, each
-  new test failing on release 1.1's sources); the ECO layouts R11 and RG6; four-state, SLVT share, floorplan and
-  scan shift on both new tops.
-- Development sign-off runs S1 (`bevel_mc_1_3`: setup +36.6 ps, hold +9.1 ps, drop 0.89%, DRC 0) and SG1
-  (`bevel_mc_1200_1_3`: setup +17.0 ps, hold +8.9 ps) passed 29 checks each and failed `goals` on nets
-  rerouted, whose bars counted only the nets the ECO routed; the bars now follow sign-off's count. Their
-  `record` check waits for a run with `--record`. No sign-off run has been made since. Figures on paths through
-  the SRAMs are estimates (typical-only model).
-- Open: a passing sign-off run of either new top; flat timing across both levels and the equivalence of each
-  final netlist with the patched RTL (its one attempt ran out of budget on a loaded machine, INCONCLUSIVE);
-  the release run (one `make signoff` and `make handoff` from a fresh clone), which takes more than six hours;
+- Closed: SIGNOFF PASS of `bevel_mc_1_3` (S3: setup +36.6 ps at SS, hold +9.1 ps at FF, drop 0.89%, DRC 0
+  in 404 windows; 540 cells added, 234 removed, 1,246 nets rerouted) and of `bevel_mc_1200_1_3` (SG2: setup
+  +17.0 ps at 833 ps, hold +8.9 ps, drop 1.01%; 473 added, 190 removed, 1,376 rerouted), each with `frozen`
+  against the layout it starts from; flat timing across both levels (release 1.3: +36.6 ps top, +38.6 ps
+  partitions, +136.0 ps across at SS, spread 98.1 ps; the grade: +17.0, +28.0 and +62.0 ps, spread 94.2 ps);
+  scan shift through all 37 chains, four-state, SLVT share and floorplan on both; the new tests, each failing
+  on release 1.1's sources; the crossing and port benches with their bad inputs at both grades' clocks; the
+  hand-off with unchanged pin orders. Figures on paths through the SRAMs are estimates (typical-only model).
+- Open: the equivalence of each final netlist with the patched RTL, INCONCLUSIVE on both tops when the search
+  for a relation between the registers ran out of its budget, with no difference shown; the same job proves
+  each patched synthesis in about 15 s, and sign-off's `equiv` proves each final netlist equal to its
+  synthesis register by register (run record, Own checks; `tools/README.rst`, Equivalence). The release run,
+  one `make signoff` and `make handoff` from a fresh clone at the release commit, has not been made.
   `flow/bevel_mc_1_3/eco.tcl` repeats parts of release 1.1's frozen ECO script.
 
 ## Release 1.2
@@ -290,7 +316,7 @@ whose design files are the release's.
 ## Documents
 
 | Document | Contents |
-|---|---|
+|---|---| --- |---|
 | [doc/specification.rst](doc/specification.rst) | the design: pipe, cache, top, clocks and resets, latency, floorplan, power, timing and DFT |
 | [doc/interface.rst](doc/interface.rst) | ports, output order, registers, and the outcome wherever requests meet |
 | [doc/format.rst](doc/format.rst) | the compressed reference format and its length map |
@@ -312,9 +338,9 @@ in `tools/README.rst`; every command line that names them is in `tools/`. `build
 can be a link to a cache folder.
 
 | Command | What it does |
-|---|---|
+|---|---| --- |---|
 | `make ci` | the checks of every landing in three lanes side by side (the test command; `.ci/run` calls it) |
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, the own checks of both releases, then the 1200 MHz grade: both levels' layouts, the runs of `mc_pipe_1200` and `bevel_mc_1200` and the grade's own checks, then release 1.3: the ECOs on both tops, the runs of `bevel_mc_1_3` and `bevel_mc_1200_1_3` side by side and their own checks (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only release 1.1's, `GRADE_SIGNOFF_RECORD=--record` only the grade's, `R13_SIGNOFF_RECORD=--record` only release 1.3's) |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, the own checks of both releases, then the 1200 MHz grade: both levels' layouts, the runs of `mc_pipe_1200` and `bevel_mc_1200` and the grade's own checks, then release 1.3: the ECOs on both tops, the runs of `bevel_mc_1_3` and `bevel_mc_1200_1_3` side by side, the second starting 30 minutes after the first, and their own checks (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only release 1.1's, `GRADE_SIGNOFF_RECORD=--record` only the grade's, `R13_SIGNOFF_RECORD=--record` only release 1.3's) |
 | `make handoff` | the hand-off of both levels, of release 1.1's top, of the grade's two levels and of release 1.3's two tops from the signed-off layouts, listed below (`make handoff-pipe`, `handoff-top`, `handoff-eco`, `handoff-grade`, `handoff-r13` and `handoff-grade-1-3` make one release's) |
 | `make pin-order` | the committed pin order files written again from the routed layouts |
 | `make pipe-route`, `make pipe-gds`, `make pipe-views` | the partition from RTL to a routed database, its GDS and its LEF and Liberty views |
@@ -332,6 +358,7 @@ can be a link to a cache folder.
 | `make handshake-bench-1200`, `make port-bench-1200` | the crossing and register port benches on the grade's sources at 833 ps with `hclk` at 2.5 and 13.635 ns (and `handshake-bench-short-1200`, `port-bench-fault-1200` on bad inputs) |
 | `make sources-1-3`, `make tests-1-3`, `make benches-1-3` | release 1.3: the patched copies, each new test failing on release 1.1's sources and passing on release 1.3's, and the crossing and port benches with their bad inputs on release 1.3 at both grades' clocks |
 | `make r13-layout`, `make r13-gds`, `make r13-equivalence-final`, `make r13-image` | release 1.3's ECO on release 1.1's top, its GDS, the equivalence of its netlist with the patched RTL, and the picture of the patch (`make grade-1-3-TARGET` makes each for the grade's top) |
+| `make signoff-1-3` | release 1.3 alone from a clean checkout: the layouts its ECOs start from, both partitions' runs, both ECOs, the runs of `bevel_mc_1_3` and `bevel_mc_1200_1_3` (the grade's 30 minutes after the other) and release 1.3's own checks (`R13_SIGNOFF_RECORD=--record` records their figures) |
 | `make signoff-1-3-checks`, `make signoff-grade-1-3-checks` | the own checks of both tops of release 1.3 |
 
 `make handoff` writes, for each level into `build/handoff/mc_pipe` and `build/handoff/bevel_mc`: the

@@ -122,13 +122,19 @@ r13_check_settings = CHECKS_BUILD=$(3) FLAT_BUILD=$(4) \
 
 signoff-1-3-checks:
 	$(MAKE) $(call r13_check_settings,$(R13_BUILD),$(R13_SIGNOFF_OUT),$(R13_CHECKS_BUILD),build/flat_1_3) \
-	    scan-shift-top four-state-top slvt-top check-floorplan-1-3 flat-timing r13-equivalence-final
+	    scan-shift-top four-state-top slvt-top check-floorplan-1-3 flat-timing r13-equivalence-final \
+	    r13-steps-equivalence r13-steps-equivalence-fault
 
+# Each of the grade's makes runs even when one before it fails.
 signoff-grade-1-3-checks:
+	status=0; \
 	$(MAKE) $(GRADE_CHECK_SETTINGS) \
 	    $(call r13_check_settings,$(R13_GRADE_BUILD),$(R13_GRADE_SIGNOFF_OUT),$(R13_GRADE_CHECKS_BUILD),build/flat_1200_1_3) \
-	    scan-shift-top four-state-top slvt-top check-floorplan-1200-1-3 flat-timing
-	$(MAKE) grade-1-3-r13-equivalence-final
+	    scan-shift-top four-state-top slvt-top check-floorplan-1200-1-3 flat-timing || status=1; \
+	$(MAKE) grade-1-3-r13-equivalence-final || status=1; \
+	$(MAKE) grade-1-3-r13-steps-equivalence || status=1; \
+	$(MAKE) grade-1-3-r13-steps-equivalence-fault || status=1; \
+	exit $$status
 
 check-floorplan-1-3: $(R13_FINAL_DEF)
 	python3 tests/check_floorplan.py top $(R13_FINAL_DEF) $(FLOORPLAN_CHECK_TOP)

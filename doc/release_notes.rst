@@ -9,8 +9,9 @@ current tops: release 1.1's top at 1.1 GHz (``bevel_mc_1_3``) and the 1200 MHz g
 (``bevel_mc_1200_1_3``). The partitions, ports, pin positions, pin orders, outlines and the hit latency are
 those of the releases that each top replaces. Release 1.3 is not released yet: both tops gave SIGNOFF PASS
 from a clean checkout of commit cb79b4d (``bevel_mc_1_3`` with setup +36.6 ps at SS and hold +9.1 ps at FF,
-``bevel_mc_1200_1_3`` with +17.0 ps and +8.9 ps), but the equivalence of their final netlists with the
-patched RTL is not proved and its release run has not been made (run record Sign-off of release 1.3 from a
+``bevel_mc_1200_1_3`` with +17.0 ps and +8.9 ps), and their final netlists are proved equal to the patched RTL
+through the patched synthesis; the one-step proof of the final netlists ends without an answer and its release
+run has not been made (run record Sign-off of release 1.3 from a
 clean checkout).
 
 .. list-table::

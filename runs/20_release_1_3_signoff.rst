@@ -177,6 +177,9 @@ the time log above shows: ``make -k -j 3 signoff-grade-1-3-checks`` beside S3, t
    * - equivalence of the final netlist with the patched RTL
      - INCONCLUSIVE (exit 2), a miss: no answer in the budget of 2,400 s
      - INCONCLUSIVE (exit 2) twice, a miss
+   * - the same in two steps, through the patched synthesis, and its bad input (added after the call)
+     - EQUIVALENT in both steps; the planted NOR found (exit 1)
+     - EQUIVALENT in both steps; the planted NOR found (exit 1)
    * - crossing and port benches with their bad inputs
      - PASS (below)
      - PASS (below)
@@ -206,7 +209,21 @@ netlists differ from the synthesis in what the ECO kept: the 26 registers whose 
 changed carry their released names (``flow/bevel_mc_1_3/cones.py``), and release 1.1's top keeps release
 1.0's 73 clock gates where the patched synthesis has 91. The job's hints are the stages of the patched
 synthesis, so they do not name those registers as the final netlist does; that is the likely reason the search
-finds no relation, and it is not shown. The check stays failed until a job that pairs the kept names passes.
+finds no relation, and it is not shown. The one-step check stays in release 1.3's checks, failed.
+
+Commits fe978ed and bf04ee3 add the two-step check to both tops' own checks: ``make r13-steps-equivalence``
+proves the patched synthesis equal to the patched RTL and then the final netlist equal to the patched
+synthesis, with no hints, and ``make r13-steps-equivalence-fault`` puts a NOR in place of the final
+netlist's first NAND and passes only when the second step finds the difference (exit 1). They were run in
+the same clone after pulling commit bf04ee3, on this call's netlists (no layout was made again), and all four
+targets exited 0 in 52 s:
+
+.. code-block:: text
+
+    r13-steps-equivalence                  exit 0   (synthesis against RTL, and final against synthesis: both equivalent)
+    r13-steps-equivalence-fault            exit 0   (the planted fault found, exit 1 of the checker)
+    grade-1-3-r13-steps-equivalence        exit 0
+    grade-1-3-r13-steps-equivalence-fault  exit 0
 
 Tests and benches
 -----------------
@@ -251,8 +268,9 @@ Result
 ------
 
 Both new tops gave SIGNOFF PASS from a clean clone at cb79b4d (S3 and SG2), each new test failed before the
-mend and passed after it, and every own check passed on both tops except the equivalence of the final
-netlists with the patched RTL, which is INCONCLUSIVE on both. The run of ``bevel_mc_1_3`` was made again by
+mend and passed after it, and every own check passed on both tops except the one-step equivalence of the
+final netlists with the patched RTL, which is INCONCLUSIVE on both; the two-step equivalence, added after the
+call, passed on both. The run of ``bevel_mc_1_3`` was made again by
 hand after the kernel ended its first one, so this call did not run to its end by itself. It is not release
 1.3's release run: one ``make signoff`` beside releases 1.0, 1.1 and 1.2 has not been made. Release 1.3 is
 not released.

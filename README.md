@@ -64,9 +64,11 @@ again (`runs/20_release_1_3_signoff.rst`). The kernel's out-of-memory killer end
 `bevel_mc_1_3` (S2) when both top runs met their memory peaks at once; the call's make was then stopped and
 the run made again alone with the same command (S3), and commit 8c77b84 now starts the two runs 30 minutes
 apart. Each new test fails before the mend and passes after it, and scan shift, four-state, SLVT share,
-floorplan, flat timing and the crossing and port benches with their bad inputs passed on both tops. Open:
-the equivalence of each final netlist with the patched RTL ended INCONCLUSIVE on both tops (no answer within
-the budget, no difference shown); and release 1.3's release run, one `make signoff` beside releases 1.0, 1.1
+floorplan, flat timing and the crossing and port benches with their bad inputs passed on both tops. The
+equivalence of each final netlist with the patched RTL is proved in two steps through the patched synthesis
+on both tops (`make r13-steps-equivalence`, added after the call and run on its netlists), and its bad input
+fails as it must. Open: the one-step equivalence job on each final netlist ended INCONCLUSIVE on both tops (no
+answer within the budget, no difference shown) and stays in the checks as a miss; and release 1.3's release run, one `make signoff` beside releases 1.0, 1.1
 and 1.2 from a fresh clone, has not been made: it takes about seven hours on this machine. `make handoff` in
 the same clone exited 0 and its pin orders match the committed ones.
 `make ci`, with the lock, design, bench and early sign-off steps of both new configurations, passed through
@@ -106,8 +108,8 @@ through the patches in `eco/`. The partition's RTL is unchanged since the freeze
 
 Open items:
 
-* Release 1.3's own equivalence of each final netlist with the patched RTL ends INCONCLUSIVE on both tops
-  (section Release 1.3), and its release run has not been made.
+* Release 1.3's one-step equivalence of each final netlist with the patched RTL ends INCONCLUSIVE on both
+  tops, while the two-step one passes (section Release 1.3), and its release run has not been made.
 * `make signoff` still starts the runs of release 1.0's and release 1.1's tops together. They passed that way
   in release 1.2's release run, but release 1.3's pair filled the machine's memory that way, so the same risk
   stands for them.
@@ -188,7 +190,7 @@ call of `make signoff-1-3` at commit cb79b4d equal the committed ones byte for b
 port in the channel between pipes 6 and 5, at the command slices in the west band, beside the pipes'
 `cfg_enable` pins, and as buffers along the spine.
 
-Both tops of release 1.3 have SIGNOFF PASS, but release 1.3 is not released: one own check is open and its
+Both tops of release 1.3 have SIGNOFF PASS, but release 1.3 is not released: one own check fails and its
 release run has not been made. What stands, from the call of `make signoff-1-3` at commit cb79b4d (run record Sign-off of release 1.3 from a clean checkout):
 
 - Closed: SIGNOFF PASS of `bevel_mc_1_3` (S3: setup +36.6 ps at SS, hold +9.1 ps at FF, drop 0.89%, DRC 0
@@ -199,10 +201,12 @@ release run has not been made. What stands, from the call of `make signoff-1-3` 
   scan shift through all 37 chains, four-state, SLVT share and floorplan on both; the new tests, each failing
   on release 1.1's sources; the crossing and port benches with their bad inputs at both grades' clocks; the
   hand-off with unchanged pin orders. Figures on paths through the SRAMs are estimates (typical-only model).
-- Open: the equivalence of each final netlist with the patched RTL, INCONCLUSIVE on both tops when the search
-  for a relation between the registers ran out of its budget, with no difference shown; the same job proves
-  each patched synthesis in about 15 s, and sign-off's `equiv` proves each final netlist equal to its
-  synthesis register by register (run record, Own checks; `tools/README.rst`, Equivalence). The release run,
+- The equivalence of each final netlist with the patched RTL in two steps, through the patched synthesis
+  (`make r13-steps-equivalence`, with its bad input `r13-steps-equivalence-fault`), passed on both tops on
+  that call's netlists after commit bf04ee3 added it.
+- Open: the one-step equivalence job on each final netlist, INCONCLUSIVE on both tops when the search for a
+  relation between the registers ran out of its budget, with no difference shown; it stays in the checks as
+  a miss (run record, Own checks; `tools/README.rst`, Equivalence). The release run,
   one `make signoff` and `make handoff` from a fresh clone at the release commit, has not been made.
   `flow/bevel_mc_1_3/eco.tcl` repeats parts of release 1.1's frozen ECO script.
 
@@ -359,7 +363,7 @@ can be a link to a cache folder.
 | `make sources-1-3`, `make tests-1-3`, `make benches-1-3` | release 1.3: the patched copies, each new test failing on release 1.1's sources and passing on release 1.3's, and the crossing and port benches with their bad inputs on release 1.3 at both grades' clocks |
 | `make r13-layout`, `make r13-gds`, `make r13-equivalence-final`, `make r13-image` | release 1.3's ECO on release 1.1's top, its GDS, the equivalence of its netlist with the patched RTL, and the picture of the patch (`make grade-1-3-TARGET` makes each for the grade's top) |
 | `make signoff-1-3` | release 1.3 alone from a clean checkout: the layouts its ECOs start from, both partitions' runs, both ECOs, the runs of `bevel_mc_1_3` and `bevel_mc_1200_1_3` (the grade's 30 minutes after the other) and release 1.3's own checks (`R13_SIGNOFF_RECORD=--record` records their figures) |
-| `make signoff-1-3-checks`, `make signoff-grade-1-3-checks` | the own checks of both tops of release 1.3 |
+| `make signoff-1-3-checks`, `make signoff-grade-1-3-checks` | the own checks of both tops of release 1.3 (`make r13-steps-equivalence` and `r13-steps-equivalence-fault` are the two-step equivalence and its bad input) |
 
 `make handoff` writes, for each level into `build/handoff/mc_pipe` and `build/handoff/bevel_mc`: the
 routed database (`.odb`) and DEF, the GDS, the LEF abstract, Liberty at SS, TT and FF (a session a

@@ -74,7 +74,7 @@ the same clone exited 0 and its pin orders match the committed ones.
 `make ci`, with the lock, design, bench and early sign-off steps of both new configurations, passed through
 `.ci/run` in a fresh clone of commit ee7c933 with an empty `HOME` (36 steps in 871 s), and again in a fresh
 clone of commit 4ab8bcd beside the locked limits with an empty `HOME` on an otherwise idle machine: 36 steps
-in 1,675 s, longer than the 871 s before and than the issue's 20 minutes; the cause was not looked into.
+in 1,675 s, longer than the 871 s before and than the 20 minutes that CI should stay near; the cause was not looked into.
 
 Release 1.2, the 1200 MHz grade, is signed off. One call of `make signoff` from a fresh clone at commit
 0bd8f54 with an empty `build/` ran to its end in 16,198 s and exited 0, and `make handoff` then exited 0 after

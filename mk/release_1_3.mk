@@ -120,20 +120,41 @@ r13_check_settings = CHECKS_BUILD=$(3) FLAT_BUILD=$(4) \
 	FOUR_STATE_TOP_NETLIST=$(1)/synth.v SLVT_TOP_DEF=$(1)/final.def \
 	FLAT_TOP_NETLIST=$(2)/layout/final.v FLAT_TOP_PARASITICS=$(2)/parasitics
 
-signoff-1-3-checks:
-	$(MAKE) $(call r13_check_settings,$(R13_BUILD),$(R13_SIGNOFF_OUT),$(R13_CHECKS_BUILD),build/flat_1_3) \
-	    scan-shift-top four-state-top slvt-top check-floorplan-1-3 flat-timing r13-equivalence-final \
-	    r13-steps-equivalence r13-steps-equivalence-fault
+# The checks of each top come in two sets: those that read the top's sign-off run (with flat timing), and the
+# equivalence jobs, which read only the layout and so can run before the top's run. The jobs of one top run one
+# at a time, since they share a folder, and each set runs even when the other fails.
+R13_TOP_CHECKS = scan-shift-top four-state-top slvt-top flat-timing
+R13_EQUIVALENCE_CHECKS = r13-equivalence-final r13-steps-equivalence r13-steps-equivalence-fault
+R13_SETTINGS_1_1 = $(call r13_check_settings,$(R13_BUILD),$(R13_SIGNOFF_OUT),$(R13_CHECKS_BUILD),build/flat_1_3)
+R13_SETTINGS_1200 = $(GRADE_CHECK_SETTINGS) \
+	$(call r13_check_settings,$(R13_GRADE_BUILD),$(R13_GRADE_SIGNOFF_OUT),$(R13_GRADE_CHECKS_BUILD),build/flat_1200_1_3)
 
-# Each of the grade's makes runs even when one before it fails.
+signoff-1-3-checks:
+	status=0; \
+	$(MAKE) signoff-1-3-top-checks || status=1; \
+	$(MAKE) signoff-1-3-equivalence || status=1; \
+	exit $$status
+
+signoff-1-3-top-checks:
+	$(MAKE) $(R13_SETTINGS_1_1) $(R13_TOP_CHECKS) check-floorplan-1-3
+
+signoff-1-3-equivalence:
+	status=0; \
+	$(foreach check,$(R13_EQUIVALENCE_CHECKS),$(MAKE) $(check) || status=1;) \
+	exit $$status
+
 signoff-grade-1-3-checks:
 	status=0; \
-	$(MAKE) $(GRADE_CHECK_SETTINGS) \
-	    $(call r13_check_settings,$(R13_GRADE_BUILD),$(R13_GRADE_SIGNOFF_OUT),$(R13_GRADE_CHECKS_BUILD),build/flat_1200_1_3) \
-	    scan-shift-top four-state-top slvt-top check-floorplan-1200-1-3 flat-timing || status=1; \
-	$(MAKE) grade-1-3-r13-equivalence-final || status=1; \
-	$(MAKE) grade-1-3-r13-steps-equivalence || status=1; \
-	$(MAKE) grade-1-3-r13-steps-equivalence-fault || status=1; \
+	$(MAKE) signoff-grade-1-3-top-checks || status=1; \
+	$(MAKE) signoff-grade-1-3-equivalence || status=1; \
+	exit $$status
+
+signoff-grade-1-3-top-checks:
+	$(MAKE) $(R13_SETTINGS_1200) $(R13_TOP_CHECKS) check-floorplan-1200-1-3
+
+signoff-grade-1-3-equivalence:
+	status=0; \
+	$(foreach check,$(R13_EQUIVALENCE_CHECKS),$(MAKE) grade-1-3-$(check) || status=1;) \
 	exit $$status
 
 check-floorplan-1-3: $(R13_FINAL_DEF)
@@ -145,7 +166,8 @@ check-floorplan-1200-1-3: TOP_PIPE_LEF = $(GRADE_FLOORPLAN_PIPE_LEF)
 check-floorplan-1200-1-3: $(R13_GRADE_BUILD)/final.def $(GRADE_FLOORPLAN_PIPE_LEF)
 	python3 tests/check_floorplan.py top $(R13_GRADE_BUILD)/final.def $(GRADE_FLOORPLAN_TOP)
 
-.PHONY: signoff-1-3-checks signoff-grade-1-3-checks check-floorplan-1-3 check-floorplan-1200-1-3
+.PHONY: signoff-1-3-checks signoff-grade-1-3-checks check-floorplan-1-3 check-floorplan-1200-1-3 \
+	signoff-1-3-top-checks signoff-1-3-equivalence signoff-grade-1-3-top-checks signoff-grade-1-3-equivalence
 
 # New tests of release 1.3
 # Each new test of the top testbench runs in the lines that the sign-off bench list runs, and must end in

@@ -198,21 +198,54 @@ signoff-1-3:
 	$(MAKE) signoff-1-3-all-checks || status=1; \
 	exit $$status
 
+# make signoff: the layouts first, then the seven runs one at a time, each at TOP_SIGNOFF_JOBS, with the
+# layouts and own checks that the runs before it allow side by side with it
+# A top's run holds about 20 GB, and a flat timing run about 15 GB, so no two top runs go side by side. The
+# partitions' runs come first, since each top's levels check reads its partition's run. Every step after the
+# partition's run goes on when one fails, and the call then ends in failure.
+signoff-top-run:
+	signoff run signoff/bevel_mc.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+signoff-eco-run:
+	signoff run signoff/bevel_mc_eco.toml -j $(TOP_SIGNOFF_JOBS) $(ECO_SIGNOFF_RECORD)
+
+signoff-1-3-run:
+	signoff run signoff/bevel_mc_1_3.toml -j $(TOP_SIGNOFF_JOBS) $(R13_SIGNOFF_RECORD)
+
+signoff-grade-1-3-run:
+	signoff run signoff/bevel_mc_1200_1_3.toml -j $(TOP_SIGNOFF_JOBS) $(R13_SIGNOFF_RECORD)
+
+# Each set of own checks in a make of its own, with its jobs
+signoff-checks-1-0:
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-checks
+
+signoff-checks-1-1:
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-eco-checks
+
+signoff-checks-1-2:
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-grade-checks
+
+signoff-checks-1-3-top:
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-1-3-top-checks
+
+signoff-checks-1-3-grade-top:
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-grade-1-3-top-checks
+
 signoff:
-	$(MAKE) pipe-gds pipe-views
-	$(MAKE) -j 2 signoff-pipe-run signoff-eco-layout
-	$(MAKE) -j 2 signoff-top-pair-run signoff-eco-pair-run
+	$(MAKE) pipe-gds pipe-views eco-sources sources-1-3
+	$(MAKE) -j 3 signoff-pipe-run signoff-eco-layout signoff-1-3-grade-pipe-layout
 	status=0; \
-	$(MAKE) -k -j 2 signoff-release-checks signoff-grade-layout || status=1; \
-	$(MAKE) -j 2 signoff-grade-pipe-run signoff-grade-top-eco && \
-	    $(MAKE) -j 2 signoff-grade-top-run signoff-1-3-layout || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-grade-checks || status=1; \
-	$(MAKE) -j 2 signoff-1-3-pair-run signoff-grade-1-3-pair-run-later || status=1; \
-	$(MAKE) signoff-1-3-all-checks || status=1; \
+	$(MAKE) -k -j 3 signoff-top-run signoff-grade-pipe-run signoff-1-3-grade-top-layout || status=1; \
+	$(MAKE) -k -j 3 signoff-eco-run signoff-1-3-layout signoff-checks-1-0 || status=1; \
+	$(MAKE) -k -j 3 signoff-grade-top-run signoff-checks-1-1 signoff-1-3-equivalence || status=1; \
+	$(MAKE) -k -j 4 signoff-1-3-run signoff-checks-1-2 signoff-grade-1-3-equivalence tests-1-3 || status=1; \
+	$(MAKE) -k -j 3 signoff-grade-1-3-run signoff-checks-1-3-top benches-1-3 || status=1; \
+	$(MAKE) -k signoff-checks-1-3-grade-top || status=1; \
 	exit $$status
 .PHONY: signoff signoff-pipe signoff-pipe-run signoff-top signoff-top-layout signoff-checks signoff-eco-layout \
 	signoff-eco signoff-top-pair-run signoff-eco-pair-run signoff-eco-checks check-floorplan-eco \
 	signoff-grade-checks check-floorplan-1200 signoff-grade-layout signoff-grade-pipe-run signoff-grade-top-eco \
 	signoff-grade-top-run signoff-release-checks signoff-1-3-layout signoff-1-3-pair-run signoff-grade-1-3-pair-run \
 	signoff-grade-1-3-pair-run-later signoff-1-3-all-checks signoff-1-3 signoff-1-3-grade-pipe-layout signoff-1-3-grade-top-layout \
-	signoff-1-3-top-layout
+	signoff-1-3-top-layout signoff-top-run signoff-eco-run signoff-1-3-run signoff-grade-1-3-run signoff-checks-1-0 \
+	signoff-checks-1-1 signoff-checks-1-2 signoff-checks-1-3-top signoff-checks-1-3-grade-top

@@ -123,10 +123,10 @@ input and is released two clock edges after the input rises, or three when its f
        after both are released is held until the core is up.
 
 ``rst_n`` must stay low for at least nine ``hclk`` periods (22.5 ns at 400 MHz, 122.7 ns at a fifteenth of
-``clk``). ``hresetn`` must be low at one rising edge of ``hclk`` at least. The register port needs that time
-to see the reset as complete. After a shorter pulse, a
+``clk``). The register port needs that time to see the reset as complete. After a shorter pulse, a
 stream-register access taken while the core settles can get ERROR, and one taken right after a pulse of
-less than 6 T\ :sub:`hclk` - 4 T\ :sub:`clk` always does.
+less than 6 T\ :sub:`hclk` - 4 T\ :sub:`clk` always does. ``hresetn`` must be low at one rising edge of
+``hclk`` at least.
 
 The first stream-register access after a core reset is held with OKAY wait states until the core is up,
 which takes up to 40 wait states at the nominal clocks (100 ns) and 18 at the slowest ``hclk`` (245 ns).

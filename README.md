@@ -49,7 +49,7 @@ on their netlists and parasitics and release 1.3's own checks. That call is not 
 | Routing layers | M1 to M6 (partition), M7 (top) | M2 to M6 | M2 to M7 | M2 to M7 | M2 to M6 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off |
 | Cells | 52,000 (partition), 24,000 (top), synthesis at most 1.5 times | 40,009 synthesized, 45,717 placed | 30,757 synthesized, 47,537 placed | 31,114 synthesized, 47,633 placed | 39,770 synthesized, 45,265 placed | 31,327 synthesized, 49,227 placed | 30,982 synthesized, 47,939 placed | 31,096 synthesized, 49,510 placed | sign-off |
 | ECO size | goals of release 1.1 | | | 270 cells added (at most 290), 174 removed (at most 185), 710 nets rerouted (at most 760) |  |  | 540 cells added (at most 580), 234 removed (at most 250), 1,246 nets rerouted (at most 1,335) | 473 cells added (at most 505), 190 removed (at most 205), 1,376 nets rerouted (at most 1,475) | sign-off `frozen`, `goals` |
-| Register port: held wait, ERROR wait | at most 13 + floor(76 T<sub>clk</sub>/T<sub>hclk</sub>): 40 and 18 wait states at `hclk` 2.5 and 13.635 ns; ERROR after 8 | | | largest seen 34 and 14; ERROR after 8 in every asserted case |  | at 833 ps: bounds 38 and 17 wait states at `hclk` 2.5 and 13.635 ns; largest seen 32 and 14; ERROR after 8 | bounds 41 and 18 wait states at `hclk` 2.5 and 13.635 ns; largest seen 36 and 14; ERROR after 8 | at 833 ps: bounds 38 and 17; largest seen 32 and 14; ERROR after 8 | `reset_access` runs, `port-bench-eco` |
+| Register port: held wait, ERROR wait | at most 13 + floor(76 T<sub>clk</sub>/T<sub>hclk</sub>): 40 and 18 wait states at `hclk` 2.5 and 13.635 ns; ERROR after 8 | | | largest seen 34 and 14; ERROR after 8 in every asserted case |  | at 833 ps: bounds 38 and 17 wait states at `hclk` 2.5 and 13.635 ns; largest seen 32 and 14; ERROR after 8 | bounds 40 and 18 wait states at `hclk` 2.5 and 13.635 ns; largest seen 36 (bound 41 at its seed's clocks) and 14 (bound 18); ERROR after 8 | at 833 ps: bounds 38 and 17; largest seen 32 and 14; ERROR after 8 | `reset_access` runs, `port-bench-eco` |
 | Power, workload run (estimate) | | 44.0 mW, of it 26.5 mW the macros | 374.4 mW, of it 351.9 mW the macros | 374.4 mW, of it 351.9 mW the macros | 46.6 mW, of it 27.6 mW the macros | 397.6 mW, of it 372.8 mW the macros | 374.4 mW, of it 351.9 mW the macros | 397.6 mW, of it 372.8 mW the macros | sign-off |
 | Coverage, lines / branches | | 99.4% / 99.3% | 99.5% / 99.2% | 99.5% / 99.2% | 99.4% / 99.3% | 99.5% / 99.2% | 99.5% / 99.2% | 99.5% / 99.2% | sign-off |
 | Mutants killed, all / control | | 100% / 95% | 93.3% / 85.0% | 93.3% / 85.0% | 100% / 95% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0% | sign-off |
@@ -115,7 +115,8 @@ Open items:
 * `make signoff` still starts the runs of release 1.0's and release 1.1's tops together. They passed that way
   in release 1.2's release run, but release 1.3's pair filled the machine's memory that way, so the same risk
   stands for them.
-* The largest held wait seen on release 1.3 at the nominal clocks is 36 wait states, against its bound of 41
+* The largest held wait seen on release 1.3 at the nominal clocks is 36 wait states, against the bound of 41 at
+  the clocks of the port-bench seed that saw it (the bound is 40 at `clk` 909 ps and `hclk` 2.5 ns)
   (`make benches-1-3`).
 * The grade's ECO of release 1.3 leaves the flow's own estimate of the partition's input at
   `u_pipe2/cfg_enable` at -15.2 ps in the budget scene; sign-off times the partition's view and passes setup

@@ -112,9 +112,6 @@ Open items:
 
 * Release 1.3's one-step equivalence of each final netlist with the patched RTL ends INCONCLUSIVE on both
   tops, while the two-step one passes (section Release 1.3), and its release run has not been made.
-* `make signoff` still starts the runs of release 1.0's and release 1.1's tops together. They passed that way
-  in release 1.2's release run, but release 1.3's pair filled the machine's memory that way, so the same risk
-  stands for them.
 * The largest held wait seen on release 1.3 at the nominal clocks is 36 wait states, against the bound of 41 at
   the clocks of the port-bench seed that saw it (the bound is 40 at `clk` 909 ps and `hclk` 2.5 ns)
   (`make benches-1-3`).
@@ -347,7 +344,7 @@ can be a link to a cache folder.
 | Command | What it does |
 |---|---| --- |---|
 | `make ci` | the checks of every landing in three lanes side by side (the test command; `.ci/run` calls it) |
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, the own checks of both releases, then the 1200 MHz grade: both levels' layouts, the runs of `mc_pipe_1200` and `bevel_mc_1200` and the grade's own checks, then release 1.3: the ECOs on both tops, the runs of `bevel_mc_1_3` and `bevel_mc_1200_1_3` side by side, the second starting 30 minutes after the first, and their own checks (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only release 1.1's, `GRADE_SIGNOFF_RECORD=--record` only the grade's, `R13_SIGNOFF_RECORD=--record` only release 1.3's) |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, the own checks of both releases, the 1200 MHz grade's two levels and release 1.3's ECOs on both tops, with the runs of `mc_pipe_1200`, `bevel_mc_1200`, `bevel_mc_1_3` and `bevel_mc_1200_1_3` and every release's own checks: the layouts and the partitions' runs first, then the five top runs one at a time, each with the layouts and own checks that the runs before it allow beside it (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only release 1.1's, `GRADE_SIGNOFF_RECORD=--record` only the grade's, `R13_SIGNOFF_RECORD=--record` only release 1.3's) |
 | `make handoff` | the hand-off of both levels, of release 1.1's top, of the grade's two levels and of release 1.3's two tops from the signed-off layouts, listed below (`make handoff-pipe`, `handoff-top`, `handoff-eco`, `handoff-grade`, `handoff-r13` and `handoff-grade-1-3` make one release's) |
 | `make pin-order` | the committed pin order files written again from the routed layouts |
 | `make pipe-route`, `make pipe-gds`, `make pipe-views` | the partition from RTL to a routed database, its GDS and its LEF and Liberty views |

@@ -200,9 +200,26 @@ signoff-1-3:
 
 # make signoff: the layouts first, then the seven runs one at a time, each at TOP_SIGNOFF_JOBS, with the
 # layouts and own checks that the runs before it allow side by side with it
-# A top's run holds about 20 GB, and a flat timing run about 15 GB, so no two top runs go side by side. The
-# partitions' runs come first, since each top's levels check reads its partition's run. Every step after the
-# partition's run goes on when one fails, and the call then ends in failure.
+# The partitions' runs come first, since each top's levels check reads its partition's run. Every step after
+# the partition's run goes on when one fails, and the call then ends in failure.
+# Memory binds the order. A top run holds up to about 26 GB in its first half hour (its own process, two proofs
+# of about 5.5 GB and a layout session of 6 GB), and about 12 GB in its deck check after that. Flat timing
+# holds about 20 GB (three corners of 6.5 GB side by side). In the call at commit 1e40d2d, flat timing beside
+# the first minutes of release 1.1's top run filled the machine's 47 GB, and the kernel ended that run. So no
+# two top runs go side by side, the own checks with flat timing start SIGNOFF_CHECK_DELAY seconds after the
+# top run beside them, and the grade partition's run goes beside the partition's rather than beside a top run.
+SIGNOFF_CHECK_DELAY = 2100
+
+# later-TARGET: TARGET, made SIGNOFF_CHECK_DELAY seconds after the step starts
+later-%:
+	sleep $(SIGNOFF_CHECK_DELAY)
+	$(MAKE) $*
+
+# The grade partition's layout and then its run
+signoff-grade-pipe:
+	$(MAKE) signoff-1-3-grade-pipe-layout
+	$(MAKE) signoff-grade-pipe-run
+
 signoff-top-run:
 	signoff run signoff/bevel_mc.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
@@ -233,13 +250,13 @@ signoff-checks-1-3-grade-top:
 
 signoff:
 	$(MAKE) pipe-gds pipe-views eco-sources sources-1-3
-	$(MAKE) -j 3 signoff-pipe-run signoff-eco-layout signoff-1-3-grade-pipe-layout
+	$(MAKE) -j 3 signoff-pipe-run signoff-eco-layout signoff-grade-pipe
 	status=0; \
-	$(MAKE) -k -j 3 signoff-top-run signoff-grade-pipe-run signoff-1-3-grade-top-layout || status=1; \
-	$(MAKE) -k -j 3 signoff-eco-run signoff-1-3-layout signoff-checks-1-0 || status=1; \
-	$(MAKE) -k -j 3 signoff-grade-top-run signoff-checks-1-1 signoff-1-3-equivalence || status=1; \
-	$(MAKE) -k -j 4 signoff-1-3-run signoff-checks-1-2 signoff-grade-1-3-equivalence tests-1-3 || status=1; \
-	$(MAKE) -k -j 3 signoff-grade-1-3-run signoff-checks-1-3-top benches-1-3 || status=1; \
+	$(MAKE) -k -j 2 signoff-top-run signoff-1-3-grade-top-layout || status=1; \
+	$(MAKE) -k -j 3 signoff-eco-run signoff-1-3-layout later-signoff-checks-1-0 || status=1; \
+	$(MAKE) -k -j 3 signoff-grade-top-run signoff-1-3-equivalence later-signoff-checks-1-1 || status=1; \
+	$(MAKE) -k -j 4 signoff-1-3-run signoff-grade-1-3-equivalence tests-1-3 later-signoff-checks-1-2 || status=1; \
+	$(MAKE) -k -j 3 signoff-grade-1-3-run benches-1-3 later-signoff-checks-1-3-top || status=1; \
 	$(MAKE) -k signoff-checks-1-3-grade-top || status=1; \
 	exit $$status
 .PHONY: signoff signoff-pipe signoff-pipe-run signoff-top signoff-top-layout signoff-checks signoff-eco-layout \
@@ -248,4 +265,4 @@ signoff:
 	signoff-grade-top-run signoff-release-checks signoff-1-3-layout signoff-1-3-pair-run signoff-grade-1-3-pair-run \
 	signoff-grade-1-3-pair-run-later signoff-1-3-all-checks signoff-1-3 signoff-1-3-grade-pipe-layout signoff-1-3-grade-top-layout \
 	signoff-1-3-top-layout signoff-top-run signoff-eco-run signoff-1-3-run signoff-grade-1-3-run signoff-checks-1-0 \
-	signoff-checks-1-1 signoff-checks-1-2 signoff-checks-1-3-top signoff-checks-1-3-grade-top
+	signoff-checks-1-1 signoff-checks-1-2 signoff-checks-1-3-top signoff-checks-1-3-grade-top signoff-grade-pipe

@@ -202,8 +202,8 @@ signoff-1-3:
 # layouts and own checks that the runs before it allow side by side with it
 # The partitions' runs come first, since each top's levels check reads its partition's run. Every step after
 # the partition's run goes on when one fails, and the call then ends in failure.
-# Memory binds the order. A top run holds up to about 26 GB in its first half hour (its own process, two proofs
-# of about 5.5 GB and a layout session of 6 GB), and about 12 GB in its deck check after that. Flat timing
+# Memory binds the order. A top run holds up to about 28 GB in its first half hour (its own process of 9 GB, two
+# proofs of about 5.5 GB and its other sessions), and about 12 GB in its deck check after that. Flat timing
 # holds about 20 GB (three corners of 6.5 GB side by side). In the call at commit 1e40d2d, flat timing beside
 # the first minutes of release 1.1's top run filled the machine's 47 GB, and the kernel ended that run. So no
 # two top runs go side by side, the own checks with flat timing start SIGNOFF_CHECK_DELAY seconds after the

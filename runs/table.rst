@@ -616,3 +616,88 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - 47,939
      - 193,624 (die)
      - release 1.3 sign-off
+   * - P11
+     - ``mc_pipe``
+     - ``make signoff`` from a clean clone at 1e40d2d (not a release run, stopped in its fifth step): the
+       partition from empty folders, whole sign-off SIGNOFF PASS, lock and record pass; figures equal to P9's
+     - +36.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 45,717
+     - 17,782 (die)
+     - release 1.3 release run attempt
+   * - PG7
+     - ``mc_pipe_1200``
+     - same call: the grade partition beside T21, whole sign-off SIGNOFF PASS; figures written to the
+       clone's record, unchanged
+     - +13.3 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 45,265
+     - 17,782 (die)
+     - release 1.3 release run attempt
+   * - T21
+     - ``bevel_mc``
+     - same call: release 1.0's top alone at ``-j 12``, whole sign-off SIGNOFF PASS, lock, levels and record
+       pass; figures equal to T20's
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 8
+     - 0
+     - 47,537
+     - 193,624 (die)
+     - release 1.3 release run attempt
+   * - E5
+     - ``bevel_mc_eco``
+     - same call: release 1.1's top beside release 1.0's flat timing; ended by the kernel's OOM killer
+       eleven minutes in, no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 193,624 (die)
+     - release 1.3 release run attempt
+   * - E6
+     - ``bevel_mc_eco``
+     - same clone at a78fc38, by hand: the step of ``make signoff`` again, with release 1.0's checks 2,100 s
+       in; whole sign-off SIGNOFF PASS with frozen and goals; figures equal to E4's
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - 47,633
+     - 193,624 (die)
+     - release 1.3 release run attempt
+   * - TG6
+     - ``bevel_mc_1200``
+     - same clone, next step by hand, beside release 1.3's equivalence jobs and release 1.1's checks
+       2,100 s in; whole sign-off SIGNOFF PASS; figures equal to TG5's
+     - +17.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - 49,227
+     - 193,624 (die)
+     - release 1.3 release run attempt
+   * - S4
+     - ``bevel_mc_1_3``
+     - same clone, step after TG6 by hand, beside the grade's equivalence jobs, ``make tests-1-3`` and the
+       grade's checks 2,100 s in; whole sign-off SIGNOFF PASS with frozen, goals and levels; figures equal to
+       S3's
+     - +36.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - -
+     - 0
+     - 47,939
+     - 193,624 (die)
+     - release 1.3 release run attempt

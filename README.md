@@ -69,8 +69,15 @@ equivalence of each final netlist with the patched RTL is proved in two steps th
 on both tops (`make r13-steps-equivalence`, added after the call and run on its netlists), and its bad input
 fails as it must. Open: the one-step equivalence job on each final netlist ended INCONCLUSIVE on both tops (no
 answer within the budget, no difference shown) and stays in the checks as a miss; and release 1.3's release run, one `make signoff` beside releases 1.0, 1.1
-and 1.2 from a fresh clone, has not been made: it takes about seven hours on this machine. `make handoff` in
-the same clone exited 0 and its pin orders match the committed ones.
+and 1.2 from a fresh clone, has not been made. `make handoff` in the same clone exited 0 and its pin orders
+match the committed ones. An attempt at the release run, one `make signoff` in a fresh clone of commit
+1e40d2d (`runs/21_release_1_3_release_attempt.rst`), lost release 1.1's top run to the kernel's
+out-of-memory killer, when flat timing ran beside that run's first minutes, and was stopped. Commit a78fc38
+starts the checks with flat timing 2,100 s into their step; the call's remaining steps, made by hand with
+its rules in the same clone, held the machine at 33.9 GB at most, and every sign-off run that ended passed,
+`bevel_mc_1_3` (S4) among them; the grade's top run of release 1.3 and release 1.3's checks on the tops' runs
+were not part of that record. From the steps' measured times, one `make signoff` takes about six and a half
+hours on this machine, so its record can land only after a session's sixth hour.
 `make ci`, with the lock, design, bench and early sign-off steps of both new configurations, passed through
 `.ci/run` in a fresh clone of commit ee7c933 with an empty `HOME` (36 steps in 871 s), and again in a fresh
 clone of commit 4ab8bcd beside the locked limits with an empty `HOME` on an otherwise idle machine: 36 steps
@@ -207,7 +214,9 @@ release run has not been made. What stands, from the call of `make signoff-1-3` 
 - Open: the one-step equivalence job on each final netlist, INCONCLUSIVE on both tops when the search for a
   relation between the registers ran out of its budget, with no difference shown; it stays in the checks as
   a miss (run record, Own checks; `tools/README.rst`, Equivalence). The release run,
-  one `make signoff` and `make handoff` from a fresh clone at the release commit, has not been made.
+  one `make signoff` and `make handoff` from a fresh clone at the release commit, has not been made; the
+  attempt at commit 1e40d2d and its steps made by hand at a78fc38 are recorded in run record Release run of
+  release 1.3, attempted.
   `flow/bevel_mc_1_3/eco.tcl` repeats parts of release 1.1's frozen ECO script.
 
 ## Release 1.2

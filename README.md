@@ -62,7 +62,7 @@ checks each, `lock`, `frozen`, `goals`, `levels` and `drc` included) from one ca
 fresh clone of commit cb79b4d with an empty `build/`, beside the partitions' runs P10 and PG6, which passed
 again (`runs/20_release_1_3_signoff.rst`). The kernel's out-of-memory killer ended the first run of
 `bevel_mc_1_3` (S2) when both top runs met their memory peaks at once; the call's make was then stopped and
-the run made again alone with the same command (S3), and commit 8c77b84 now starts the two runs 30 minutes
+the run made again alone with the same command (S3); `make signoff-1-3` now starts the two runs 30 minutes
 apart. Each new test fails before the mend and passes after it, and scan shift, four-state, SLVT share,
 floorplan, flat timing and the crossing and port benches with their bad inputs passed on both tops. The
 equivalence of each final netlist with the patched RTL is proved in two steps through the patched synthesis

@@ -6,7 +6,7 @@
 # each is run even when another fails.
 
 PIPE_SIGNOFF_JOBS = 6
-TOP_SIGNOFF_JOBS = 12
+TOP_SIGNOFF_JOBS = 14
 SIGNOFF_CHECK_JOBS = 3
 
 # Jobs of each top's run while the two run side by side
@@ -198,16 +198,20 @@ signoff-1-3:
 	$(MAKE) signoff-1-3-all-checks || status=1; \
 	exit $$status
 
-# make signoff: the layouts first, then the seven runs one at a time, each at TOP_SIGNOFF_JOBS, with the
-# layouts and own checks that the runs before it allow side by side with it
+# make signoff: the layouts first, then the seven runs one at a time, each with the layouts, proofs and own
+# checks that the runs before it allow side by side with it
 # The partitions' runs come first, since each top's levels check reads its partition's run. Every step after
-# the partition's run goes on when one fails, and the call then ends in failure.
+# the partitions' runs goes on when one fails, and the call then ends in failure.
 # Memory binds the order. A top run holds up to about 28 GB in its first half hour (its own process of 9 GB, two
 # proofs of about 5.5 GB and its other sessions), and about 12 GB in its deck check after that. Flat timing
 # holds about 20 GB (three corners of 6.5 GB side by side). In the call at commit 1e40d2d, flat timing beside
 # the first minutes of release 1.1's top run filled the machine's 47 GB, and the kernel ended that run. So no
-# two top runs go side by side, the own checks with flat timing start SIGNOFF_CHECK_DELAY seconds after the
-# top run beside them, and the grade partition's run goes beside the partition's rather than beside a top run.
+# two top runs go side by side, and the own checks with flat timing start SIGNOFF_CHECK_DELAY seconds after the
+# top run beside them.
+# The cores bind the length. The deck check keeps one job busy for each window, so a top run beside little
+# else takes TOP_SIGNOFF_JOBS of the 15 cores; all layouts are made beside the partitions' runs, and release
+# 1.3's proofs and tests beside the first top runs, so that the later steps hold a top run and one set of
+# own checks.
 SIGNOFF_CHECK_DELAY = 2100
 
 # later-TARGET: TARGET, made SIGNOFF_CHECK_DELAY seconds after the step starts
@@ -215,10 +219,17 @@ later-%:
 	sleep $(SIGNOFF_CHECK_DELAY)
 	$(MAKE) $*
 
-# The grade partition's layout and then its run
+# The grade partition's layout, then its run beside the grade top's layout and hold ECO
+# The grade top's pins follow release 1.0's top, whose pins make signoff makes first, so that the make of
+# release 1.0's layouts beside this one is the only make that builds them.
 signoff-grade-pipe:
 	$(MAKE) signoff-1-3-grade-pipe-layout
-	$(MAKE) signoff-grade-pipe-run
+	$(MAKE) -k -j 2 signoff-grade-pipe-run signoff-1-3-grade-top-layout
+
+# Release 1.3's two ECOs, then the proofs of the 1.1 GHz top's final netlist
+signoff-1-3-layout-equivalence:
+	$(MAKE) signoff-1-3-layout
+	$(MAKE) signoff-1-3-equivalence
 
 signoff-top-run:
 	signoff run signoff/bevel_mc.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RECORD)
@@ -249,14 +260,14 @@ signoff-checks-1-3-grade-top:
 	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) signoff-grade-1-3-top-checks
 
 signoff:
-	$(MAKE) pipe-gds pipe-views eco-sources sources-1-3
+	$(MAKE) pipe-gds pipe-views eco-sources sources-1-3 $(GRADE_TOP_REFERENCE)
 	$(MAKE) -j 3 signoff-pipe-run signoff-eco-layout signoff-grade-pipe
 	status=0; \
-	$(MAKE) -k -j 2 signoff-top-run signoff-1-3-grade-top-layout || status=1; \
-	$(MAKE) -k -j 3 signoff-eco-run signoff-1-3-layout later-signoff-checks-1-0 || status=1; \
-	$(MAKE) -k -j 3 signoff-grade-top-run signoff-1-3-equivalence later-signoff-checks-1-1 || status=1; \
-	$(MAKE) -k -j 4 signoff-1-3-run signoff-grade-1-3-equivalence tests-1-3 later-signoff-checks-1-2 || status=1; \
-	$(MAKE) -k -j 3 signoff-grade-1-3-run benches-1-3 later-signoff-checks-1-3-top || status=1; \
+	$(MAKE) -k -j 3 signoff-top-run signoff-1-3-layout-equivalence tests-1-3 || status=1; \
+	$(MAKE) -k -j 4 signoff-eco-run signoff-grade-1-3-equivalence benches-1-3 later-signoff-checks-1-0 || status=1; \
+	$(MAKE) -k -j 2 signoff-grade-top-run later-signoff-checks-1-1 || status=1; \
+	$(MAKE) -k -j 2 signoff-1-3-run later-signoff-checks-1-2 || status=1; \
+	$(MAKE) -k -j 2 signoff-grade-1-3-run later-signoff-checks-1-3-top || status=1; \
 	$(MAKE) -k signoff-checks-1-3-grade-top || status=1; \
 	exit $$status
 .PHONY: signoff signoff-pipe signoff-pipe-run signoff-top signoff-top-layout signoff-checks signoff-eco-layout \
@@ -265,4 +276,5 @@ signoff:
 	signoff-grade-top-run signoff-release-checks signoff-1-3-layout signoff-1-3-pair-run signoff-grade-1-3-pair-run \
 	signoff-grade-1-3-pair-run-later signoff-1-3-all-checks signoff-1-3 signoff-1-3-grade-pipe-layout signoff-1-3-grade-top-layout \
 	signoff-1-3-top-layout signoff-top-run signoff-eco-run signoff-1-3-run signoff-grade-1-3-run signoff-checks-1-0 \
-	signoff-checks-1-1 signoff-checks-1-2 signoff-checks-1-3-top signoff-checks-1-3-grade-top signoff-grade-pipe
+	signoff-checks-1-1 signoff-checks-1-2 signoff-checks-1-3-top signoff-checks-1-3-grade-top signoff-grade-pipe \
+	signoff-1-3-layout-equivalence

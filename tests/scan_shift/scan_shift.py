@@ -407,7 +407,11 @@ def main():
             handle.write("`verilator_config\n")
             for name in partitions:
                 handle.write(f'hier_block -module "{name}"\n')
-        command[1:1] = ["--hierarchical"]
+        # The hierarchical build's make enters the block's folder from two recipes, and with two build jobs
+        # both may compile it at once: in one call the compiler then crashed on a precompiled header that the
+        # other rewrote, and in the next the link missed the block's half-written archive. So the build runs
+        # one job at a time; Verilation keeps its threads.
+        command[1:1] = ["--hierarchical", "--build-jobs", "1"]
         command.append(config)
     build_time = run(command, os.path.join(arguments.build, "build.log"), arguments.timeout, "build")
     say(f"built in {build_time:.0f} s")

@@ -7,12 +7,11 @@ Release 1.3
 Release 1.3 mends three defects in the RTL of the top level, and only those. It is built as an ECO on both
 current tops: release 1.1's top at 1.1 GHz (``bevel_mc_1_3``) and the 1200 MHz grade's top
 (``bevel_mc_1200_1_3``). The partitions, ports, pin positions, pin orders, outlines and the hit latency are
-those of the releases that each top replaces. Release 1.3 is not released yet: both tops gave SIGNOFF PASS
-from a clean checkout of commit cb79b4d (``bevel_mc_1_3`` with setup +36.6 ps at SS and hold +9.1 ps at FF,
-``bevel_mc_1200_1_3`` with +17.0 ps and +8.9 ps), and their final netlists are proved equal to the patched RTL
-through the patched synthesis; the one-step proof of the final netlists ends without an answer and its release
-run has not been made (run record Sign-off of release 1.3 from a
-clean checkout).
+those of the releases that each top replaces. Release 1.3 is commit 9900061: one ``make signoff`` from a clean checkout of it signed
+off both tops (``bevel_mc_1_3`` with setup +36.6 ps at SS and hold +9.1 ps at FF, ``bevel_mc_1200_1_3`` with
++17.0 ps and +8.9 ps) beside releases 1.0, 1.1 and 1.2, and their final netlists are proved equal to the
+patched RTL through the patched synthesis. The one-step proof of the final netlists ends without an answer, a
+listed miss (run record Release run of release 1.3 from a clean checkout).
 
 .. list-table::
    :header-rows: 1

@@ -701,3 +701,80 @@ timing model and are estimates. A dash means that the stage did not produce the 
      - 47,939
      - 193,624 (die)
      - release 1.3 release run attempt
+   * - P12
+     - ``mc_pipe``
+     - release 1.3 release run at 9900061, beside release 1.0's layouts; whole sign-off SIGNOFF PASS; figures equal to P9's
+     - +36.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - -
+     - 0
+     - 45,717
+     - 17,782 (die)
+     - release 1.3 release run
+   * - PG8
+     - ``mc_pipe_1200``
+     - same call, beside the grade top's layouts; whole sign-off SIGNOFF PASS; figures equal to PG5's
+     - +13.3 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - -
+     - 0
+     - 45,265
+     - 17,782 (die)
+     - release 1.3 release run
+   * - T22
+     - ``bevel_mc``
+     - same call, beside release 1.3's ECOs and proofs; whole sign-off SIGNOFF PASS; figures equal to T20's
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - 47,537
+     - 193,624 (die)
+     - release 1.3 release run
+   * - E7
+     - ``bevel_mc_eco``
+     - same call; whole sign-off SIGNOFF PASS with frozen and goals; figures equal to E4's
+     - +36.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - 47,633
+     - 193,624 (die)
+     - release 1.3 release run
+   * - TG7
+     - ``bevel_mc_1200``
+     - same call; whole sign-off SIGNOFF PASS; figures equal to TG5's
+     - +17.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - 49,227
+     - 193,624 (die)
+     - release 1.3 release run
+   * - S5
+     - ``bevel_mc_1_3``
+     - same call; whole sign-off SIGNOFF PASS with frozen, goals and levels; figures equal to S3's
+     - +36.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - -
+     - 0
+     - 47,939
+     - 193,624 (die)
+     - release 1.3 release run
+   * - SG3
+     - ``bevel_mc_1200_1_3``
+     - same call; whole sign-off SIGNOFF PASS with frozen, goals and levels; figures equal to SG2's
+     - +17.0 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - -
+     - 0
+     - 49,510
+     - 193,624 (die)
+     - release 1.3 release run

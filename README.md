@@ -28,12 +28,13 @@ come from release 1.2's release run, one call of `make signoff` from a fresh clo
 empty `build/` (`runs/18_release_1_2.rst`): the grade partition's run PG5, the grade top's run TG5, flat
 timing on their netlists and parasitics and the grade's own checks. The same call signed off releases 1.0 and
 1.1 again (P9, T20, E4) with every figure equal to the columns' runs P7, T18 and E2. The two columns of release 1.3 come from
-one call of `make signoff-1-3` from a fresh clone at commit cb79b4d with an empty `build/`
-(`runs/20_release_1_3_signoff.rst`): the runs S3 (`bevel_mc_1_3`) and SG2 (`bevel_mc_1200_1_3`), flat timing
-on their netlists and parasitics and release 1.3's own checks. That call is not release 1.3's release run
-(section Status).
+release 1.3's release run, one call of `make signoff` from a fresh clone at commit 9900061 with an empty
+`build/` (`runs/22_release_1_3.rst`): the runs S5 (`bevel_mc_1_3`) and SG3 (`bevel_mc_1200_1_3`), flat timing
+on their netlists and parasitics and release 1.3's own checks. The same call signed off releases 1.0, 1.1 and
+1.2 again (P12, T22, E7, PG8, TG7) with every figure equal to the columns' runs, and S5's and SG3's figures
+equal those of S3 and SG2 (`runs/20_release_1_3_signoff.rst`).
 
-| Target | Limit | Partition `mc_pipe` (P7) | Top `bevel_mc`, release 1.0 (T18) | Top, release 1.1 (E2) | Partition `mc_pipe_1200`, 1200 MHz grade (PG5) | Top `bevel_mc_1200`, 1200 MHz grade (TG5) | Top, release 1.3 (S3) | Grade top, release 1.3 (SG2) | Source |
+| Target | Limit | Partition `mc_pipe` (P7) | Top `bevel_mc`, release 1.0 (T18) | Top, release 1.1 (E2) | Partition `mc_pipe_1200`, 1200 MHz grade (PG5) | Top `bevel_mc_1200`, 1200 MHz grade (TG5) | Top, release 1.3 (S5) | Grade top, release 1.3 (SG3) | Source |
 |---|---|---|---|---|---|---|---|---|---|
 | Core clock at SS with OCV, setup | 909 ps (833 ps for the grade), slack >= 0 | +36.0 ps | +36.6 ps; flat +36.6 ps (top), +38.6 ps (partitions), +136.1 ps (across) | +36.6 ps; flat +36.6 / +38.6 / +136.1 ps | +13.3 ps at 833 ps | +17.5 ps at 833 ps; flat +17.5 ps (top), +28.0 ps (partitions), +62.4 ps (across) | +36.6 ps; flat +36.6 / +38.6 / +136.0 ps | +17.0 ps at 833 ps; flat +17.0 ps (top), +28.0 ps (partitions), +62.0 ps (across) | sign-off; flat timing |
 | Hold at FF | slack >= 0 | +4.8 ps | +10.1 ps; flat +10.1 / +4.8 / +30.6 ps | +10.1 ps; flat +10.1 / +4.8 / +30.4 ps | +6.6 ps | +10.1 ps; flat +10.1 / +6.6 / +26.4 ps | +9.1 ps; flat +9.1 / +4.8 / +30.6 ps | +8.9 ps; flat +8.9 / +6.6 / +26.3 ps | sign-off; flat timing |
@@ -57,31 +58,25 @@ on their netlists and parasitics and release 1.3's own checks. That call is not 
 
 ## Status
 
-Release 1.3 (`bevel_mc_1_3`, `bevel_mc_1200_1_3`) is not released. Both new tops gave SIGNOFF PASS (30
-checks each, `lock`, `frozen`, `goals`, `levels` and `drc` included) from one call of `make signoff-1-3` in a
-fresh clone of commit cb79b4d with an empty `build/`, beside the partitions' runs P10 and PG6, which passed
-again (`runs/20_release_1_3_signoff.rst`). The kernel's out-of-memory killer ended the first run of
-`bevel_mc_1_3` (S2) when both top runs met their memory peaks at once; the call's make was then stopped and
-the run made again alone with the same command (S3); `make signoff-1-3` now starts the two runs 30 minutes
-apart. Each new test fails before the mend and passes after it, and scan shift, four-state, SLVT share,
-floorplan, flat timing and the crossing and port benches with their bad inputs passed on both tops. The
-equivalence of each final netlist with the patched RTL is proved in two steps through the patched synthesis
-on both tops (`make r13-steps-equivalence`, added after the call and run on its netlists), and its bad input
-fails as it must. Open: the one-step equivalence job on each final netlist ended INCONCLUSIVE on both tops (no
-answer within the budget, no difference shown) and stays in the checks as a miss; and release 1.3's release run, one `make signoff` beside releases 1.0, 1.1
-and 1.2 from a fresh clone, has not been made. `make handoff` in the same clone exited 0 and its pin orders
-match the committed ones. An attempt at the release run, one `make signoff` in a fresh clone of commit
-1e40d2d (`runs/21_release_1_3_release_attempt.rst`), lost release 1.1's top run to the kernel's
-out-of-memory killer, when flat timing ran beside that run's first minutes, and was stopped. Commit a78fc38
-starts the checks with flat timing 2,100 s into their step; the call's remaining steps, made by hand with
-its rules in the same clone, held the machine at 33.9 GB at most, and every sign-off run that ended passed,
-`bevel_mc_1_3` (S4) among them; the grade's top run of release 1.3 and release 1.3's checks on the tops' runs
-were not part of that record. From the steps' measured times, one `make signoff` takes about six and a half
-hours on this machine, so its record can land only after a session's sixth hour.
+Release 1.3 (`bevel_mc_1_3`, `bevel_mc_1200_1_3`) has had its release run, one call of `make signoff` from a
+fresh clone of commit 9900061 with an empty `build/`, beside the locked limits, and `make handoff` after it
+(`runs/22_release_1_3.rst`): `make signoff` ran to its end in 13,908 s and exited 2, `make handoff` exited 0
+after 103 s with unchanged pin orders. All seven sign-off runs ended in SIGNOFF PASS, `lock` passing in each:
+`mc_pipe` (P12, 29 checks), `mc_pipe_1200` (PG8, 28), `bevel_mc` (T22, 30), `bevel_mc_eco` (E7, 30),
+`bevel_mc_1200` (TG7, 29), `bevel_mc_1_3` (S5, 30) and `bevel_mc_1200_1_3` (SG3, 30, `frozen`, `goals`,
+`levels` and `drc` included in both new tops). Release 1.3's own checks passed on both new tops (scan shift,
+four-state, SLVT share, floorplan, flat timing, the two-step equivalence with its bad input, the crossing and
+port benches with their bad inputs, and the new tests, each failing on release 1.1's sources), but for the
+one-step equivalence of each final netlist, INCONCLUSIVE as in every earlier call and listed as a miss. The call
+exited 2 for that miss and for one own check of release 1.1: the scan shift check on release 1.1's top, whose
+simulator build crashed when two makes built the partition's folder at once. The same check failed again so
+when run by hand in the clone, and passed there with commit a375f29, which builds one job at a time; `make
+signoff` has not been run at that commit. So release 1.3 is signed off by sign-off (every run SIGNOFF PASS) but
+not closed: one own check of release 1.3 is a listed miss, and the release run's own check of release 1.1
+failed on a fault of the check's build, mended after it.
 `make ci`, with the lock, design, bench and early sign-off steps of both new configurations, passed through
-`.ci/run` in a fresh clone of commit ee7c933 with an empty `HOME` (36 steps in 871 s), and again in a fresh
-clone of commit 4ab8bcd beside the locked limits with an empty `HOME` on an otherwise idle machine: 36 steps
-in 1,675 s, longer than the 871 s before and than the 20 minutes that CI should stay near; the cause was not looked into.
+`.ci/run` in a fresh clone of commit ee7c933 with an empty `HOME` (36 steps in 871 s) and in one of commit
+4ab8bcd (1,675 s on an otherwise idle machine); the project's CI passed on commit c5601ec in 1,057 s.
 
 Release 1.2, the 1200 MHz grade, is signed off. One call of `make signoff` from a fresh clone at commit
 0bd8f54 with an empty `build/` ran to its end in 16,198 s and exited 0, and `make handoff` then exited 0 after
@@ -118,7 +113,12 @@ through the patches in `eco/`. The partition's RTL is unchanged since the freeze
 Open items:
 
 * Release 1.3's one-step equivalence of each final netlist with the patched RTL ends INCONCLUSIVE on both
-  tops, while the two-step one passes (section Release 1.3), and its release run has not been made.
+  tops, while the two-step one passes (section Release 1.3), in the release run too.
+* In release 1.3's release run the scan shift check on release 1.1's top failed: its hierarchical simulator
+  build ran two makes in one folder and crashed. Commit a375f29 builds one job at a time, and the check then
+  passed in the same clone, but no `make signoff` has run at that commit.
+* `make signoff` starts each set of own checks 2,100 s into its step; in the release run the top runs ended
+  after 19 to 26 minutes, so each later step waited about 15 minutes (`runs/22_release_1_3.rst`).
 * The largest held wait seen on release 1.3 at the nominal clocks is 36 wait states, against the bound of 41 at
   the clocks of the port-bench seed that saw it (the bound is 40 at `clk` 909 ps and `hclk` 2.5 ns)
   (`make benches-1-3`).
@@ -197,27 +197,26 @@ call of `make signoff-1-3` at commit cb79b4d equal the committed ones byte for b
 port in the channel between pipes 6 and 5, at the command slices in the west band, beside the pipes'
 `cfg_enable` pins, and as buffers along the spine.
 
-Both tops of release 1.3 have SIGNOFF PASS, but release 1.3 is not released: one own check fails and its
-release run has not been made. What stands, from the call of `make signoff-1-3` at commit cb79b4d (run record Sign-off of release 1.3 from a clean checkout):
+Release 1.3's release run is one `make signoff` and `make handoff` from a fresh clone at commit 9900061 (run
+record Release run of release 1.3 from a clean checkout):
 
-- Closed: SIGNOFF PASS of `bevel_mc_1_3` (S3: setup +36.6 ps at SS, hold +9.1 ps at FF, drop 0.89%, DRC 0
-  in 404 windows; 540 cells added, 234 removed, 1,246 nets rerouted) and of `bevel_mc_1200_1_3` (SG2: setup
+- Closed: SIGNOFF PASS of `bevel_mc_1_3` (S5: setup +36.6 ps at SS, hold +9.1 ps at FF, drop 0.89%, DRC 0
+  in 404 windows; 540 cells added, 234 removed, 1,246 nets rerouted) and of `bevel_mc_1200_1_3` (SG3: setup
   +17.0 ps at 833 ps, hold +8.9 ps, drop 1.01%; 473 added, 190 removed, 1,376 rerouted), each with `frozen`
-  against the layout it starts from; flat timing across both levels (release 1.3: +36.6 ps top, +38.6 ps
-  partitions, +136.0 ps across at SS, spread 98.1 ps; the grade: +17.0, +28.0 and +62.0 ps, spread 94.2 ps);
-  scan shift through all 37 chains, four-state, SLVT share and floorplan on both; the new tests, each failing
-  on release 1.1's sources; the crossing and port benches with their bad inputs at both grades' clocks; the
-  hand-off with unchanged pin orders. Figures on paths through the SRAMs are estimates (typical-only model).
-- The equivalence of each final netlist with the patched RTL in two steps, through the patched synthesis
-  (`make r13-steps-equivalence`, with its bad input `r13-steps-equivalence-fault`), passed on both tops on
-  that call's netlists after commit bf04ee3 added it.
+  against the layout it starts from, beside SIGNOFF PASS of releases 1.0, 1.1 and 1.2 in the same call; flat
+  timing across both levels (release 1.3: +36.6 ps top, +38.6 ps partitions, +136.0 ps across at SS, spread
+  98.1 ps; the grade: +17.0, +28.0 and +62.0 ps, spread 94.2 ps); scan shift through all 37 chains,
+  four-state, SLVT share and floorplan on both; the new tests, each failing on release 1.1's sources; the
+  crossing and port benches with their bad inputs at both grades' clocks; the equivalence of each final
+  netlist with the patched RTL in two steps through the patched synthesis, with its bad input; the hand-off
+  with unchanged pin orders. Figures on paths through the SRAMs and power figures are estimates (typical-only
+  model).
 - Open: the one-step equivalence job on each final netlist, INCONCLUSIVE on both tops when the search for a
   relation between the registers ran out of its budget, with no difference shown; it stays in the checks as
-  a miss (run record, Own checks; `tools/README.rst`, Equivalence). The release run,
-  one `make signoff` and `make handoff` from a fresh clone at the release commit, has not been made; the
-  attempt at commit 1e40d2d and its steps made by hand at a78fc38 are recorded in run record Release run of
-  release 1.3, attempted.
-  `flow/bevel_mc_1_3/eco.tcl` repeats parts of release 1.1's frozen ECO script.
+  a miss (run record, Own checks; `tools/README.rst`, Equivalence). The release run's scan shift check of
+  release 1.1 failed on its build (section Status).
+  `flow/bevel_mc_1_3/eco.tcl` repeats parts of release 1.1's frozen ECO script. Release 1.3's layouts left no
+  ECO script or patch unused.
 
 ## Release 1.2
 
@@ -353,7 +352,7 @@ can be a link to a cache folder.
 | Command | What it does |
 |---|---| --- |---|
 | `make ci` | the checks of every landing in three lanes side by side (the test command; `.ci/run` calls it) |
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, the own checks of both releases, the 1200 MHz grade's two levels and release 1.3's ECOs on both tops, with the runs of `mc_pipe_1200`, `bevel_mc_1200`, `bevel_mc_1_3` and `bevel_mc_1200_1_3` and every release's own checks: the layouts and the partitions' runs first, then the five top runs one at a time, each with the layouts and own checks that the runs before it allow beside it (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only release 1.1's, `GRADE_SIGNOFF_RECORD=--record` only the grade's, `R13_SIGNOFF_RECORD=--record` only release 1.3's) |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, the top's hold ECO, release 1.1's ECO on it, the whole sign-off runs of `mc_pipe`, `bevel_mc` and `bevel_mc_eco`, the own checks of both releases, the 1200 MHz grade's two levels and release 1.3's ECOs on both tops, with the runs of `mc_pipe_1200`, `bevel_mc_1200`, `bevel_mc_1_3` and `bevel_mc_1200_1_3` and every release's own checks: the layouts and the partitions' runs first, then the five top runs one at a time at 14 jobs, with release 1.3's ECOs, proofs and tests beside the first two and one set of own checks beside each (`SIGNOFF_RECORD=--record` records the figures of changed layouts, `ECO_SIGNOFF_RECORD=--record` only release 1.1's, `GRADE_SIGNOFF_RECORD=--record` only the grade's, `R13_SIGNOFF_RECORD=--record` only release 1.3's) |
 | `make handoff` | the hand-off of both levels, of release 1.1's top, of the grade's two levels and of release 1.3's two tops from the signed-off layouts, listed below (`make handoff-pipe`, `handoff-top`, `handoff-eco`, `handoff-grade`, `handoff-r13` and `handoff-grade-1-3` make one release's) |
 | `make pin-order` | the committed pin order files written again from the routed layouts |
 | `make pipe-route`, `make pipe-gds`, `make pipe-views` | the partition from RTL to a routed database, its GDS and its LEF and Liberty views |
